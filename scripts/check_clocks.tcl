@@ -15,6 +15,11 @@ proc latencies {clock prefix {want registers}} {
     foreach pin [all_registers -${edge}_clock $clock -edge_triggered -clock_pins] {
       set name [get_full_name $pin]
       if {$prefix ne "" && [string first $prefix $name] != 0} { continue }
+      # all_registers -clock also returns registers of other clocks behind the partitions'
+      # clock muxes, so a pin counts only where the clock itself arrives.
+      set clocks [get_property $pin clocks]
+      if {![llength $clocks]} { error "no clock at $name" }
+      if {$clock ni [lmap item $clocks { get_full_name $item }]} { continue }
       set memory [expr {[get_property [get_cells -of_objects $pin] ref_name] in $memories}]
       if {$memory != ($want eq "memories")} { continue }
       set early [get_property $pin arrival_min_$edge]

@@ -106,7 +106,9 @@
     "data": [
       "tests/cases/top/datapath_coef.hex",
       "tests/cases/top/datapath_samples.hex",
-      "tests/cases/top/datapath_pe.hex"
+      "tests/cases/top/datapath_pe.hex",
+      "tests/cases/top/model_script.hex",
+      "tests/cases/top/model_lms.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -120,7 +122,8 @@
       "+test=histogram",
       "+test=save_restore",
       "+test=marker",
-      "+test=datapath"
+      "+test=datapath",
+      "+test=model"
     ]
   },
   "spec": "doc/interface.rst",

@@ -76,10 +76,12 @@ module rxdsp_tb;
   logic afe_sample_odd[LANES];
   int afe_trim[LANES][50];
 
-  // Samples from the AFE, or from the datapath vectors in its place
+  // Samples from the AFE, or from the datapath vectors or one constant sample in its place
   bit vector_on[LANES];
   logic [149:0] vector_sample[LANES];
   logic vector_odd[LANES];
+  bit level_on[LANES];
+  logic [5:0] level_sample[LANES];
   logic [149:0] sample[LANES];
   logic sample_odd[LANES];
 
@@ -169,7 +171,7 @@ module rxdsp_tb;
       .trim                (afe_trim[n])
     );
 
-    assign sample[n] = vector_on[n] ? vector_sample[n] : afe_sample[n];
+    assign sample[n] = vector_on[n] ? vector_sample[n] : level_on[n] ? {SAMPLES{level_sample[n]}} : afe_sample[n];
     assign sample_odd[n] = vector_on[n] ? vector_odd[n] : afe_sample_odd[n];
   end
 
@@ -1849,6 +1851,178 @@ module rxdsp_tb;
   endtask
 
 
+  // Top against its model. A script from tests/cases/top/ sends packets, holds
+  // lanes at one sample and times windows; every response word is compared
+  // with the model's. Adaptation is judged by trajectories: each class of a
+  // lane starts from one accumulator value, and the gain trims at the AFE
+  // show how many records each sub-converter got in each phase.
+  localparam int MODEL_LINES = 16384;
+  localparam int MODEL_STEPS = 256;
+  localparam int MODEL_LMS_LINES = LANES * 156 + LANES * 5 * MODEL_STEPS;
+  localparam int CLASS_HELD = 15;
+
+  localparam int COMMAND_END = 'h00;
+  localparam int COMMAND_SEND = 'h01;
+  localparam int COMMAND_IDLE = 'h02;
+  localparam int COMMAND_EXPECT = 'h03;
+  localparam int COMMAND_LEVEL = 'h04;
+  localparam int COMMAND_WINDOW = 'h05;
+  localparam int COMMAND_COUNT = 'h06;
+  localparam int COMMAND_CHECK = 'h07;
+  localparam int COMMAND_MARK = 'h08;
+
+  logic [39:0] model_script[MODEL_LINES];
+  logic [35:0] model_lms[MODEL_LMS_LINES];
+  int model_phase;
+  int model_updates[2][LANES][50];
+  longint last_accept;
+
+  function automatic logic [31:0] trajectory(int lane, int klass, int steps);
+    if (steps >= MODEL_STEPS) begin
+      fail($sformatf("lane %0d class %0d: %0d updates, more than the model's %0d", lane, klass, steps, MODEL_STEPS - 1));
+      return '1;
+    end
+    return model_lms[LANES * 156 + (lane * 5 + klass) * MODEL_STEPS + steps][31:0];
+  endfunction
+
+  // every gain update of a phase reaches the AFE, one unit at a time
+  for (genvar n = 0; n < LANES; n++) begin : g_model_trims
+    always @(posedge lane_clk[n]) begin
+      if (judge && model_phase > 0 && trim_valid[n] === 1'b1 && trim_index[n] < 6'd50) begin
+        automatic int i = int'(trim_index[n]);
+        automatic logic [31:0] expected = trajectory(n, 1, model_updates[0][n][i] + model_updates[1][n][i] + 1);
+        if (trim_value[n] !== expected[31:24])
+          fail($sformatf("lane %0d trim %0d value %0d, model %0d after %0d updates", n, i, $signed(trim_value[n]),
+                         $signed(expected[31:24]), model_updates[0][n][i] + model_updates[1][n][i] + 1));
+        model_updates[model_phase - 1][n][i]++;
+      end
+    end
+  end
+
+  task automatic model_check_lms();
+    logic [35:0] entry;
+    logic [31:0] expected;
+    logic [31:0] value;
+    int klass;
+    int steps;
+    int records[2];
+    for (int n = 0; n < LANES; n++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        records[phase] = 0;
+        for (int i = 0; i < 50; i++) begin
+          records[phase] += model_updates[phase][n][i];
+          if (model_updates[phase][n][i] == 0)
+            fail($sformatf("lane %0d sub-converter %0d: no record adapted in phase %0d", n, i, phase + 1));
+        end
+      end
+      $display("NOTE lane %0d: %0d and %0d records adapted", n, records[0], records[1]);
+      for (int index = 0; index < 156; index++) begin
+        entry = model_lms[n * 156 + index];
+        klass = int'(entry[35:32]);
+        case (klass)
+          0: steps = model_updates[1][n][index % 50];
+          1: steps = model_updates[0][n][index % 50] + model_updates[1][n][index % 50];
+          2: steps = model_updates[0][n][index % 50];
+          3, 4: steps = records[0];
+          default: steps = 0;
+        endcase
+        expected = (klass == CLASS_HELD) ? entry[31:0] : trajectory(n, klass, steps);
+        coef_read(n, index, value);
+        if (value !== expected)
+          fail($sformatf("lane %0d coefficient %0d accumulator %h, model %h after %0d updates", n, index, value,
+                         expected, steps));
+      end
+    end
+  endtask
+
+  task automatic run_model_script();
+    logic [39:0] entry;
+    logic [31:0] argument;
+    logic [31:0] word;
+    longint mark;
+    longint target;
+    int window_sends;
+    int expects;
+    mark = 0;
+    target = 0;
+    window_sends = 0;
+    expects = 0;
+    for (int line = 0; line < MODEL_LINES; line++) begin
+      entry = model_script[line];
+      argument = entry[31:0];
+      if ($isunknown(entry)) begin
+        fail($sformatf("script line %0d unknown, before its end", line));
+        return;
+      end
+      case (int'(entry[39:32]))
+        COMMAND_END: begin
+          if (responses.size() != 0)
+            fail($sformatf("%0d responses more than the model's", responses.size()));
+          $display("NOTE %0d script lines, %0d response words checked", line, expects);
+          return;
+        end
+        COMMAND_SEND: begin
+          send_word(argument);
+          last_accept = core_cycle;
+          if (window_sends > 0) begin
+            window_sends--;
+            if (window_sends == 0 && last_accept != target)
+              fail($sformatf("script line %0d: window ended at cycle %0d, %0d planned", line, last_accept, target));
+          end
+        end
+        COMMAND_IDLE: cycles(int'(argument));
+        COMMAND_EXPECT: begin
+          get_response(word, 3000);
+          expects++;
+          if (word !== argument)
+            fail($sformatf("script line %0d: response %h, model %h", line, word, argument));
+        end
+        COMMAND_LEVEL: begin
+          level_sample[argument[17:16]] = argument[5:0];
+          level_on[argument[17:16]] = argument[8];
+        end
+        // the next packet's header goes in the cycle before its data word, which ends the window
+        COMMAND_WINDOW: begin
+          target = mark + longint'(argument);
+          if (core_cycle > target - 2)
+            fail($sformatf("script line %0d: window of %0d cycles already over", line, argument));
+          while (core_cycle < target - 2)
+            cycles(1);
+          window_sends = 2;
+        end
+        COMMAND_COUNT: model_phase = int'(argument);
+        COMMAND_CHECK: model_check_lms();
+        COMMAND_MARK: mark = last_accept;
+        default: fail($sformatf("script line %0d: unknown command %h", line, entry[39:32]));
+      endcase
+    end
+    fail("script without its end line");
+  endtask
+
+  task automatic test_model();
+    string cases;
+    skew_ps = '{0, 3700, 11300, 7900};
+    clear_impairments();
+    if (!$value$plusargs("model_cases=%s", cases))
+      cases = "tests/cases/top";
+    $readmemh({cases, "/model_script.hex"}, model_script);
+    $readmemh({cases, "/model_lms.hex"}, model_lms);
+    if ($isunknown(model_script[0]) || $isunknown(model_lms[MODEL_LMS_LINES - 1])) begin
+      fail("model cases missing or short");
+      return;
+    end
+    model_phase = 0;
+    for (int p = 0; p < 2; p++)
+      for (int n = 0; n < LANES; n++)
+        for (int i = 0; i < 50; i++)
+          model_updates[p][n][i] = 0;
+    power_up();
+    out_ready_percent = 60;
+    run_model_script();
+    out_ready_percent = 100;
+  endtask
+
+
   initial begin
     real period_ns;
     int seed;
@@ -1878,6 +2052,7 @@ module rxdsp_tb;
       wander_target_ps[n] = 0;
       wander_rate_ps[n] = 1;
       vector_on[n] = 1'b0;
+      level_on[n] = 1'b0;
       trim_count[n] = 0;
       lane_edges[n] = 0;
       quiet_from[n] = 0;
@@ -1907,7 +2082,7 @@ module rxdsp_tb;
 
     $display("NOTE test %s, period %0d ps, stream seed %0d", test_name, period_ps, stream_seed);
     if (!(test_name inside {"workload", "config", "lane_reset", "core_reset", "reset_sweep", "wander", "adapt",
-                            "histogram", "save_restore", "marker", "datapath"})) begin
+                            "histogram", "save_restore", "marker", "datapath", "model"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_test();
     end
@@ -1936,5 +2111,6 @@ module rxdsp_tb;
   initial begin wait (set_up); if (test_name == "save_restore") begin test_save_restore(); finish_test(); end end
   initial begin wait (set_up); if (test_name == "marker") begin test_marker(); finish_test(); end end
   initial begin wait (set_up); if (test_name == "datapath") begin test_datapath(); finish_test(); end end
+  initial begin wait (set_up); if (test_name == "model") begin test_model(); finish_test(); end end
 
 endmodule

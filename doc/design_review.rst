@@ -172,8 +172,9 @@ Second reading
      - serious
      - Fixed. ``pe`` is formed from the skew-corrected samples ahead of the
        FFE, and skew 0 is held as the timing reference.
-     - ``test=adapt`` (skew 0 held). A check that ``pe`` still follows a
-       phase offset after adaptation is planned.
+     - ``test=adapt`` (skew 0 held, and once adapted, with adaptation still
+       running, a common sampling phase of +1/8 and then -1/8 UI must move
+       the mean of ``pe`` by at least half of the expected -31)
    * - C4
      - A core reset alone leaves the lane and AFE coefficients different from
        the reset accumulators, and can stop a reload for good.

@@ -1487,6 +1487,68 @@ module rxdsp_tb;
       if (accumulator !== 32'h2000_0000)
         fail($sformatf("lane %0d level accumulator %h, set to 32", n, accumulator));
     end
+
+    check_phase_offset();
+  endtask
+
+  // pe against a common sampling phase, applied after adaptation with
+  // adaptation still running. A phase late by tau UI moves each sample by
+  // tau/2 of the difference of its neighbours. For random PAM4 (E[a^2] = 5) at
+  // 32 units a level, the mean of a word's sum of y[k] a[k-1] - y[k-1] a[k]
+  // moves by -25 * 32 * 5 * tau, so pe moves by -125 tau: -31 units between
+  // +1/8 and -1/8 UI. Single words scatter by a few units, which means over
+  // 2,000 words shrink below 0.2. We ask for half the derived step with the
+  // right sign, so a pe that adaptation cancels, or that moves the wrong way,
+  // fails. The windows are short next to the skews' own drift of one step
+  // per sub-converter every 1,650 cycles, which pulls 49 of the 50 towards
+  // the offset and takes a tenth of it at most.
+  localparam int PHASE_SHIFT = 128;
+  localparam int PHASE_SETTLE_CYCLES = 500;
+  localparam int PHASE_WORDS = 2000;
+
+  task automatic mean_pe(int lane, output real mean);
+    longint total;
+    total = 0;
+    repeat (PHASE_WORDS) begin
+      @(posedge lane_clk[lane]);
+      #1;
+      total += longint'($signed(pe[lane]));
+    end
+    mean = real'(total) / real'(PHASE_WORDS);
+  endtask
+
+  task automatic check_phase_offset();
+    int base[LANES][50];
+    real late[LANES];
+    real early[LANES];
+    real expected;
+    base = afe_skew;
+    expected = 125.0 * 2.0 * real'(PHASE_SHIFT) / 1024.0;
+
+    // 1/8 UI off the adapted phase leaves a few decision errors, which are not judged here
+    check_enable = 1'b0;
+    reg_write(REG_CONTROL, CONTROL_ADAPT | CONTROL_ALIGN);
+    for (int side = 0; side < 2; side++) begin
+      for (int n = 0; n < LANES; n++)
+        for (int i = 0; i < 50; i++)
+          afe_skew[n][i] = base[n][i] + (side == 0 ? PHASE_SHIFT : -PHASE_SHIFT);
+      cycles(PHASE_SETTLE_CYCLES);
+      fork
+        if (side == 0) mean_pe(0, late[0]); else mean_pe(0, early[0]);
+        if (side == 0) mean_pe(1, late[1]); else mean_pe(1, early[1]);
+        if (side == 0) mean_pe(2, late[2]); else mean_pe(2, early[2]);
+        if (side == 0) mean_pe(3, late[3]); else mean_pe(3, early[3]);
+      join
+    end
+    afe_skew = base;
+    reg_write(REG_CONTROL, CONTROL_ALIGN);
+    for (int n = 0; n < LANES; n++) begin
+      $display("NOTE lane %0d: mean pe %0.2f at +1/8 UI and %0.2f at -1/8 UI, %0.1f expected between", n, late[n],
+               early[n], -expected);
+      if (late[n] - early[n] > -expected / 2.0)
+        fail($sformatf("lane %0d: mean pe moved by %0.2f for a phase step of +1/4 UI, at most %0.1f asked", n,
+                       late[n] - early[n], -expected / 2.0));
+    end
   endtask
 
   // Histogram counts, with read-and-clear meeting samples of the same bin

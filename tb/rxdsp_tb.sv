@@ -1499,9 +1499,9 @@ module rxdsp_tb;
   // +1/8 and -1/8 UI. Single words scatter by a few units, which means over
   // 2,000 words shrink below 0.2. We ask for half the derived step with the
   // right sign, so a pe that adaptation cancels, or that moves the wrong way,
-  // fails. The windows are short next to the skews' own drift of one step
-  // per sub-converter every 1,650 cycles, which pulls 49 of the 50 towards
-  // the offset and takes a tenth of it at most.
+  // fails. The skews' own adaptation, one step of 1/128 UI per sub-converter
+  // every 1,650 cycles, pulls 49 of the 50 towards the offset, but by two
+  // steps (an eighth of it) at most within a window.
   localparam int PHASE_SHIFT = 128;
   localparam int PHASE_SETTLE_CYCLES = 500;
   localparam int PHASE_WORDS = 2000;

@@ -389,7 +389,10 @@ Status  Name         Cause
 ======  ===========  ====================================================
 
 A malformed packet changes nothing. A truncated packet is dropped, and the
-next word is taken as a header.
+next word is taken as a header. The data word may come up to and including
+the 64th cycle after the header, and a packet still without it in the 65th
+is truncated. An op 1 or 3 header that is also malformed and gets no data
+word is answered as truncated (status 2).
 
 ``cfg_in_ready`` is low while the core is in reset and during the RAM
 initialization after it (256 cycles), and while an operation is in
@@ -422,6 +425,11 @@ Address  Name              Type  Reset    Bits
 0x012    ``SLIPS2``        RO    0
 0x013    ``SLIPS3``        RO    0
 =======  ================  ====  =======  ======================================
+
+Writing ``ID``, ``STATUS`` or a ``SLIPS`` register returns status 0 and
+changes nothing, and reading ``RECENTER`` returns status 0 with data 0. Bits
+that the table does not list read 0. Every register write takes effect the
+same fixed number of cycles after its data word is accepted.
 
 Marker bits are in symbol order, symbol k of the marker in bits 2k+1:2k of
 the 50-bit value ``{MARKER_HI, MARKER_LO}``. The marker period must be at
@@ -511,9 +519,18 @@ DFE tap      154                       ``+ step * s(e) * s(a[q-1])``
 ===========  ========================  =====================================
 
 Only classes with their ``ADAPT_MASK`` bit set and adaptation enabled are
-updated. An accumulator saturates at the limits of its signed 8-bit value
-in bits 31:24. When bits 31:24 change, the new value is sent to the lane. If
+updated. An accumulator saturates at 0x7FFFFFFF and 0x80000000, the limits
+of its signed 8-bit value in bits 31:24. When bits 31:24 change, the new value is sent to the lane. If
 the lane's coefficient buffer cannot take it, that update is not made.
+
+The count of 33 runs on every record, also during configuration accesses
+and reloads. A 33rd record is skipped while the lane's previous record still
+has updates waiting, while the lane reloads, and during the RAM
+initialization. A record's updates are made in the order offset, gain, skew,
+``c[0]``, ``c[2]`` and up, DFE tap. ``ADAPT_MASK`` is applied when a record
+is taken and ``MU`` when each update is made, and clearing adaptation enable
+drops the updates not yet made. A restore sets bits 31:24 of each
+accumulator to the saved value and bits 23:0 to 0.
 
 After a core reset the top writes every word of its eight RAMs once, 256
 cycles in all, with ``cfg_in_ready`` low: each accumulator to its reset
@@ -545,6 +562,8 @@ Histograms
 ==========
 
 Each lane's histogram counts every third error record of that lane while
-histogram enable is set, in bin ``sat8(e) + 128``. Counts stop at
+histogram enable is set, in bin ``sat8(e) + 128``. These are the 3rd, 6th
+and so on of the records seen with enable set, counted from the core reset,
+and clearing enable keeps the position rather than restarting it. Counts stop at
 0xFFFFFFFF. The third cycle of every three leaves the RAM free for
 configuration reads.

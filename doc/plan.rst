@@ -466,7 +466,7 @@ AFE on the same clock as ``laneN_pe``, so we use the same 420 ps.
 ======================================  ============  ==============  ==============
 Partition ports                         Clock         Input           Output
 ======================================  ============  ==============  ==============
-``sample``, ``sample_odd``              ``lane_clk``  0 to 380 ps,
+``sample``, ``sample_odd``              ``lane_clk``  0 to 410 ps,
                                                       falling edge
 ``pe``, ``trim_*``                      ``lane_clk``                  0 to 420 ps
 ``dec_*``, ``err_*``, ``coef_ready``,   ``core_clk``                  0 to 613 ps
@@ -478,7 +478,12 @@ Partition ports                         Clock         Input           Output
 ======================================  ============  ==============  ==============
 
 The sample, ``pe`` and trim ports pass straight through the top to the
-partition pins, so the partition takes the top's budgets unchanged.
+partition pins. The ``pe`` and trim outputs keep the top's budget, because
+the partition flow already holds them to 478 ps after the pin's clock edge
+(see Sample capture). The samples pass the top's port buffer and its wire
+before they reach the partition, about 30 ps at SS, so the
+partition takes them 410 ps after its mean clock arrival, 30 ps later than
+the top's 380 ps. Flat timing of the block checks the joined path.
 
 A core-side path between a partition and the top's logic has 941 ps less
 28 ps of uncertainty, 913 ps. We keep 100 ps of it for the skew of

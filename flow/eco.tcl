@@ -64,6 +64,7 @@ puts [format "before the ECO: hold %.1f ps" $hold_slack]
 # Extraction after detailed routing takes a few ps of hold away from what global routing
 # showed, so the ECO repairs up to the margin again.
 if {$hold_slack < $hold_margin} {
+  hold_free_nets
   repair_timing -hold -hold_margin $hold_margin
   set repaired 1
 }

@@ -65,7 +65,21 @@ proc read_shift_mode {sdc} {
     define_scene shift_$corner -mode shift -liberty $::corner_files($corner)
   }
   read_sdc -mode shift $sdc
+  shift_output_hold
   set_mode func
+}
+
+# Hold targets of the scan outputs for repair. Flat timing counts a port's budget from the
+# mean arrival over the partitions' registers too, which arrive later in shift mode than
+# the top's own, so the top's chain outputs are held that much longer here. Sign-off and
+# the views keep to the SDC.
+proc shift_output_hold {} {
+  if {![info exists ::shift_output_hold]} { return }
+  foreach {ports delay} $::shift_output_hold {
+    set ports [get_ports $ports]
+    set_output_delay {*}[at_mean_arrival scan_clk] -min [expr {-$delay}] $ports
+    puts "[llength $ports] scan outputs held $delay ps longer in shift mode"
+  }
 }
 
 # timing and size figures of a saved stage
@@ -111,6 +125,31 @@ proc pin_arrival_budgets {} {
     puts [format "%d outputs held to %.0f ps after the pin's clock edge (tree %.0f ps)" [llength $ports] $arrival $latency]
   }
 }
+
+# Nets that hold repair must leave alone: from each input port in $hold_free_inputs through
+# its port buffers to the first cell that is no buffer.
+proc hold_free_nets {} {
+  if {![info exists ::hold_free_inputs]} { return }
+  set block [ord::get_db_block]
+  set nets {}
+  foreach port [get_ports $::hold_free_inputs] {
+    set net [[$block findBTerm [get_name $port]] getNet]
+    while {$net ne "NULL"} {
+      lappend nets [$net getName]
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+          set next [[$inst findITerm Y] getNet]
+        }
+      }
+      set net $next
+    }
+  }
+  set_dont_touch [get_nets $nets]
+  puts "[llength $nets] nets of [llength [get_ports $::hold_free_inputs]] inputs kept from hold repair"
+}
+
 
 # Functional-mode case analysis that the flow adds to the SDC: pins whose clock only
 # serves the shift mode inside a partition, whose view knows no modes.

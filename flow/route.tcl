@@ -30,6 +30,7 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 read_shift_mode $::env(SHIFT_SDC_FILE)
 estimate_parasitics -global_routing
+hold_free_nets
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report.congestion.rpt

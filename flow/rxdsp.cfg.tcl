@@ -122,6 +122,14 @@ set slew_margin 15
 # functional mode, so only a length limit gets it buffered.
 set max_wire_length 60
 set hold_margin 5
+# Hold repair pads the sample nets with two buffers each (58 ps at SS), although their hold
+# slack is over 200 ps at both corners: a falling-edge flop takes them half a period after
+# launch. Each buffer comes off the flat setup of the sample capture, which the partition's
+# budget leaves only about 30 ps for at the top, so these nets are kept from it.
+set hold_free_inputs {lane*_sample*}
+# Flat shift timing of the top's own chain outputs (scan_out[64] up) read 106 ps of hold
+# below the top's alone at SS, the partitions' registers being in the flat mean arrival.
+set shift_output_hold [list [lmap chain {64 65 66 67 68 69 70 71} { string cat scan_out\[$chain\] }] 120]
 
 # global routing capacity held back for the detailed router
 set layer_adjustments {M2-M7 0.25}

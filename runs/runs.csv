@@ -18,3 +18,5 @@ route-lane-2,rxdsp_lane,signoff,0.0065,0.0000,0.0133,0,0,6568
 route-top-2,rxdsp,route,0.0196,0.0000,0.0067,0,0,48920
 route-top-2,rxdsp,signoff,0.0136,0.0000,0.0067,0,0,48920
 signoff-top-4,rxdsp,signoff,0.0231,0.0000,0.0106,0,0,48920
+route-3,rxdsp_lane,route,0.0081,0.0000,0.0138,0,0,6605
+route-3,rxdsp,route,0.0265,0.0000,0.0101,0,0,48831

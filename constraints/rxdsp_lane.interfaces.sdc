@@ -1,13 +1,10 @@
 # rxdsp_lane functional interfaces, after the clocks and the clock arrival helper
 
 # lane_clk interface: samples in, phase error and trims out
-# The samples pass the top's port buffer and wire before they reach the pins, about 30 ps
-# at SS, which the top's 380 ps leaves no room for, so the partition takes them 410 ps
-# after its mean arrival.
 set lane_outside [at_mean_arrival lane_clk]
 set lane_inputs [get_ports {sample* sample_odd}]
 set lane_outputs [get_ports {pe* trim_valid trim_index* trim_value*}]
-set_input_delay {*}$lane_outside -max 410 $lane_inputs
+set_input_delay {*}$lane_outside -max 380 $lane_inputs
 set_input_delay {*}$lane_outside -min 0 $lane_inputs
 set_output_delay {*}$lane_outside -max 420 $lane_outputs
 set_output_delay {*}$lane_outside -min 0 $lane_outputs

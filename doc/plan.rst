@@ -466,7 +466,7 @@ AFE on the same clock as ``laneN_pe``, so we use the same 420 ps.
 ======================================  ============  ==============  ==============
 Partition ports                         Clock         Input           Output
 ======================================  ============  ==============  ==============
-``sample``, ``sample_odd``              ``lane_clk``  0 to 410 ps,
+``sample``, ``sample_odd``              ``lane_clk``  0 to 380 ps,
                                                       falling edge
 ``pe``, ``trim_*``                      ``lane_clk``                  0 to 420 ps
 ``dec_*``, ``err_*``, ``coef_ready``,   ``core_clk``                  0 to 613 ps
@@ -478,12 +478,17 @@ Partition ports                         Clock         Input           Output
 ======================================  ============  ==============  ==============
 
 The sample, ``pe`` and trim ports pass straight through the top to the
-partition pins. The ``pe`` and trim outputs keep the top's budget, because
-the partition flow already holds them to 478 ps after the pin's clock edge
-(see Sample capture). The samples pass the top's port buffer and its wire
-before they reach the partition, about 30 ps at SS, so the
-partition takes them 410 ps after its mean clock arrival, 30 ps later than
-the top's 380 ps. Flat timing of the block checks the joined path.
+partition pins, so the partition takes the top's budgets unchanged.
+
+This leaves the sample capture short across the hierarchy. Every port has
+a buffer at both levels, and the top's port buffer (about 30 ps at SS)
+comes on top of the partition's 380 ps. The partition's capture flops
+already take their falling edge through one delay buffer, about 26 ps after
+the mean arrival of the lane tree, and sign-off holds port registers within
+5% of the period (47 ps) of that mean, so a second buffer (59 ps) is refused.
+Flat timing of the block therefore misses the sample setup by about 20 ps at
+SS. Closing it needs a faster capture cell (a non-scan falling-edge flop) or
+a budget of less than 380 ps at the block's pins.
 
 A core-side path between a partition and the top's logic has 941 ps less
 28 ps of uncertainty, 913 ps. We keep 100 ps of it for the skew of

@@ -7,9 +7,10 @@ CI_BUILD := $(BUILD)/ci
 CI_VIEWS := $(CI_BUILD)/lane_views
 CI_SIGNOFF := $(BUILD)/signoff
 
+# Line and branch coverage counts from RTL freeze on.
 ci-function:
-	signoff run signoff/rxdsp_lane.toml --only lock,design,bench,mutants --out $(CI_SIGNOFF)/ci.rxdsp_lane.function -j $(THREADS)
-	signoff run signoff/rxdsp.toml --only lock,design,bench,mutants --out $(CI_SIGNOFF)/ci.rxdsp.function -j $(THREADS)
+	signoff run signoff/rxdsp_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)/ci.rxdsp_lane.function -j $(THREADS)
+	signoff run signoff/rxdsp.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)/ci.rxdsp.function -j $(THREADS)
 
 ci-lane: rxdsp_lane.place rxdsp_lane.check
 	DEF_FILE=$(BUILD)/rxdsp_lane/4_place.def MACRO_LEFS="" $(PNR_SHELL) scripts/check_placed.tcl

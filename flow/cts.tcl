@@ -242,7 +242,7 @@ foreach clock [all_clocks] {
 # inputs captured on the falling edge
 # Falling edges pass the tree faster than rising ones, and the input budgets count from the
 # mean rising arrival, so the flops that take an input port on the falling edge get their
-# clock through more buffers ($capture_delay_buffers), a leaf net at a time.
+# clock through one more buffer, a leaf net at a time.
 set late_pins [dict create]
 proc from_port {net} {
   while {$net ne "NULL"} {
@@ -262,13 +262,10 @@ foreach flop [all_registers -fall_clock [all_clocks] -edge_triggered -cells] {
   set clock_pin [get_pins -of_objects $flop -filter "name == CLK"]
   dict lappend late_pins [get_name [get_nets -of_objects $clock_pin]] $clock_pin
 }
-set capture_buffers [expr {[info exists capture_delay_buffers] ? $capture_delay_buffers : 1}]
 dict for {net pins} $late_pins {
-  for {set stage 0} {$stage < $capture_buffers} {incr stage} {
-    insert_buffer -buffer_cell $clock_buffer -load_pins $pins -buffer_name capture_delay -net_name capture_delay
-  }
+  insert_buffer -buffer_cell $clock_buffer -load_pins $pins -buffer_name capture_delay -net_name capture_delay
 }
-puts "[dict size $late_pins] leaf nets of falling-edge input flops given $capture_buffers buffers"
+puts "[dict size $late_pins] leaf nets of falling-edge input flops given a buffer"
 set_dont_touch $roots
 
 # Port budgets count from the mean arrival at the registers, which is known only now.

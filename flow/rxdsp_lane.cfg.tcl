@@ -51,10 +51,6 @@ set place_density 0.70
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 40
 set clock_balance_step 25
-# The sample capture flops are the latest sinks already (253 ps mean arrival against 216 to
-# 253 for the rest at SS), so a second buffer of about 33 ps keeps the skew near 70 ps,
-# within the 80 ps limit, and the half-period path onwards keeps about 130 ps.
-set capture_delay_buffers 2
 
 # timing repair
 set setup_margin 0

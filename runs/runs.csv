@@ -20,3 +20,4 @@ route-top-2,rxdsp,signoff,0.0136,0.0000,0.0067,0,0,48920
 signoff-top-4,rxdsp,signoff,0.0231,0.0000,0.0106,0,0,48920
 route-3,rxdsp_lane,route,0.0081,0.0000,0.0138,0,0,6605
 route-3,rxdsp,route,0.0265,0.0000,0.0101,0,0,48831
+signoff-lane-6,rxdsp_lane,signoff,0.0051,0.0000,0.0132,0,0,6567

@@ -33,7 +33,7 @@ output_ns = [0.0, 5.0]
 [[timing.port]]
 name = "sample*"
 modes = ["func"]
-input_ns = [0.0, 0.41]
+input_ns = [0.0, 0.38]
 
 [[timing.port]]
 name = "pe*"

@@ -532,3 +532,14 @@ Each reset is synchronized in its own domain and used synchronously, because
 the kit's scan flops have no reset pin. The clock gate wrapper opens its gate
 during reset, so gated flops are reset too. The minimum length of every reset
 and what it clears are in ``interface.rst``.
+
+RTL freeze
+==========
+
+The RTL is frozen as of commit ``a1d2f0c``, the last change to ``rtl/``.
+Both levels had then been routed and run through a whole sign-off, the
+review findings R1 to R12 and C1 to C6 had their tests, and the top's model
+found no disagreement with the RTL. From here on every change to ``rtl/``
+names, in its commit message, the report, review finding or failing test
+that calls for it. Continuous integration counts line and branch coverage at
+both levels from the freeze on (90% each).

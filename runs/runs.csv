@@ -21,3 +21,5 @@ signoff-top-4,rxdsp,signoff,0.0231,0.0000,0.0106,0,0,48920
 route-3,rxdsp_lane,route,0.0081,0.0000,0.0138,0,0,6605
 route-3,rxdsp,route,0.0265,0.0000,0.0101,0,0,48831
 signoff-lane-6,rxdsp_lane,signoff,0.0051,0.0000,0.0132,0,0,6567
+route-4,rxdsp,route,0.0379,0.0000,0.0097,0,0,48843
+signoff-lane-7,rxdsp_lane,signoff,0.0064,0.0000,0.0133,0,0,6568

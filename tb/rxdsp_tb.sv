@@ -1324,6 +1324,24 @@ module rxdsp_tb;
     if (slips_total != 0)
       fail($sformatf("%0d slips with wander inside the stated tolerance", slips_total));
 
+    // Each recenter restarts both sides of lane 1's buffers, so the fill is back at half
+    // depth and the lane again takes 4 words either way. A lane side that kept its
+    // pointers would restart at whatever fill they left.
+    check_hold = 1'b0;
+    for (int round = 0; round < 3; round++) begin
+      reg_write(REG_RECENTER, 32'h2);
+      cycles(60 + 11 * round);
+      move_lane(1, words_ps(4.0), 8);
+      move_lane(1, -words_ps(4.0), 8);
+      move_lane(1, 0, 8);
+      read_slips(slips_total, slips);
+      if (slips_total != 0)
+        fail($sformatf("%0d slips in 4 words either way after recenter %0d of lane 1", slips_total, round));
+    end
+    wait_aligned();
+    check_hold = 1'b1;
+    cycles(200);
+
     // Overflow side: lane 2 runs 11 words ahead, 0.2 words per cycle. The
     // overflow comes by 6.9 words and its slip must end alignment within 10
     // cycles, before 8.9 words, which an underflow after the buffer drained

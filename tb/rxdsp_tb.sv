@@ -278,6 +278,8 @@ module rxdsp_tb;
 
   // Trims and phase error per lane
   int trim_count[LANES];
+  int trim_last_index[LANES];
+  int trim_last_value[LANES];
   int trim_expect[LANES][50];
   int trim_previous[LANES][50];
   bit trim_value_check;
@@ -297,6 +299,8 @@ module rxdsp_tb;
           fail($sformatf("lane %0d trim_valid or pe unknown", n));
         if (trim_valid[n] === 1'b1) begin
           trim_count[n]++;
+          trim_last_index[n] = int'(trim_index[n]);
+          trim_last_value[n] = int'($signed(trim_value[n]));
           if (trim_index[n] >= 6'd50)
             fail($sformatf("lane %0d trim index %0d out of range", n, trim_index[n]));
           else if (trim_value_check &&
@@ -1115,6 +1119,43 @@ module rxdsp_tb;
     cycles(300);
   endtask
 
+  // A longer reset with a gain written while the lane is held. The reload's 50 trims
+  // come first and then the written gain once more. Reads of the other lanes during the
+  // reload return their own accumulators, whatever the reloading lane sends meanwhile.
+  task automatic held_reset_case(int lane);
+    int mark;
+    int trim_new;
+    check_hold = 1'b0;
+    lane_reset_assert(lane);
+    cycles(2 * RESET_CYCLES);
+    mark = trim_count[lane];
+    trim_new = trim_expect[lane][12] + 3;
+    afe_gain[lane][12] = -trim_new;
+    coef_write(lane, 62, trim_new);
+    cycles(RESET_CYCLES);
+    lane_reset_release(lane);
+
+    for (int round = 0; round < 60 && trim_count[lane] < mark + 50; round++) begin
+      for (int n = 0; n < LANES; n++)
+        if (n != lane) begin
+          expect_coef_word(n, 7, 32'h2800_0000);
+          expect_coef_word(n, 33, 32'hd800_0000);
+        end
+    end
+    wait_trims(lane, mark + 51, 3000);
+    cycles(100);
+    if (trim_count[lane] != mark + 51)
+      fail($sformatf("lane %0d: %0d trims after a gain written during its reset, expected 51", lane,
+                     trim_count[lane] - mark));
+    else if (trim_last_index[lane] != 12 || trim_last_value[lane] != trim_new)
+      fail($sformatf("lane %0d: last trim %0d value %0d after its reload, expected the written trim 12 value %0d",
+                     lane, trim_last_index[lane], trim_last_value[lane], trim_new));
+    check_trims(lane);
+    wait_aligned();
+    check_hold = 1'b1;
+    cycles(300);
+  endtask
+
   task automatic test_lane_reset();
     skew_ps = '{3100, 17900, 0, 9400};
     distinct_impairments();
@@ -1134,6 +1175,8 @@ module rxdsp_tb;
     lane_reset_case(3, 1'b0);
     lane_reset_case(2, 1'b0);
     lane_reset_case(1, 1'b1);
+    held_reset_case(1);
+    held_reset_case(2);
   endtask
 
   // Core reset alone in mid-traffic; the ID is requested in the first cycle after it

@@ -1252,6 +1252,33 @@ module rxdsp_tb;
   endtask
 
   // Resets swept across the cycles of a coefficient transfer, and all resets together
+  // Lane 3 reset swept across the end of its reload, where index 255 is sent. A reset that
+  // holds the buffer while index 255 waits for it must not let that index through when the
+  // buffer runs again, so pe stays 0 through the whole new reload (the lane monitor).
+  // Index 255 waits in the engine for the lane's next slot, four cycles on, so four reset
+  // lengths a cycle apart put the release at every phase of those slots.
+  task automatic reload_end_sweep();
+    int mark;
+    longint released;
+    longint first_trim;
+    lane_reset_pulse(3, minimum_reset_ps());
+    released = core_cycle;
+    mark = trim_count[3];
+    wait_trims(3, mark + 1, 3000);
+    first_trim = core_cycle - released;
+    for (int step = 0; step < 28; step++) begin
+      wait_trims(3, mark + 50, 3000);
+      cycles(20);
+      lane_reset_pulse(3, minimum_reset_ps());
+      cycles(int'(first_trim) - 18 + step / 4);
+      lane_reset_pulse(3, minimum_reset_ps() + (step % 4) * period_ps);
+      mark = trim_count[3];
+    end
+    wait_trims(3, mark + 50, 3000);
+    cycles(40);
+    check_trims(3);
+  endtask
+
   task automatic test_reset_sweep();
     int value;
     int mark;
@@ -1286,6 +1313,7 @@ module rxdsp_tb;
       check_trims(1);
       expect_coef(1, 59, value);
     end
+    reload_end_sweep();
 
     // core reset started 0 to 9 core cycles after a trim update is sent
     for (int step = 0; step < 8; step++) begin

@@ -1251,7 +1251,6 @@ module rxdsp_tb;
     cycles(500);
   endtask
 
-  // Resets swept across the cycles of a coefficient transfer, and all resets together
   // Lane 3 reset swept across the end of its reload, where index 255 is sent. A reset that
   // holds the buffer while index 255 waits for it must not let that index through when the
   // buffer runs again, so pe stays 0 through the whole new reload (the lane monitor).
@@ -1279,6 +1278,7 @@ module rxdsp_tb;
     check_trims(3);
   endtask
 
+  // Resets swept across the cycles of a coefficient transfer, and all resets together
   task automatic test_reset_sweep();
     int value;
     int mark;

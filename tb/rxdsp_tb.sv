@@ -1819,6 +1819,43 @@ module rxdsp_tb;
       expect_coef_word(n, 151, 32'h4000_0000);
       expect_coef_word(n, 154, 32'h0);
     end
+    reset_offset_check();
+  endtask
+
+  // After a lane reset every offset is 0 until the reload sends it. Lane 0 takes constant
+  // zero samples, so each record falls in bin 160, and only an offset of 127 on
+  // sub-converter 49 would put its records in bin 97. Offset 49 is set to 127, then set
+  // back to 0 in the accumulator during the reset, and a save of lane 0 holds the reload
+  // back for about 600 cycles, so bin 97 must stay empty all through.
+  task automatic reset_offset_check();
+    logic [31:0] count;
+    logic [31:0] unused;
+    longint released;
+    int mark;
+    check_hold = 1'b0;
+    level_sample[0] = 6'd0;
+    level_on[0] = 1'b1;
+    coef_write(0, 49, 127);
+    cycles(20);
+    lane_reset_assert(0);
+    cycles(2 * RESET_CYCLES);
+    coef_write(0, 49, 0);
+    reg_write(REG_CONTROL, CONTROL_HIST);
+    hist_read(0, 97, 1'b1, count);
+    hist_read(0, 160, 1'b1, count);
+    mark = trim_count[0];
+    lane_reset_release(0);
+    released = core_cycle;
+    access(OP_SAVE, 0, 0, '0, 0, unused);
+    wait_trims(0, mark + 50, 3000);
+    cycles(50);
+    hist_read(0, 97, 1'b0, count);
+    if (count !== 32'd0)
+      fail($sformatf("lane 0: %0d records with offset 49 at 127 after a reset, before or after its reload", count));
+    hist_read(0, 160, 1'b0, count);
+    if (count < (core_cycle - released) / 4)
+      fail($sformatf("lane 0: bin 160 holds %0d records, %0d cycles after its reset", count, core_cycle - released));
+    level_on[0] = 1'b0;
   endtask
 
   // Save and restore of one lane's coefficient set

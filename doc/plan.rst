@@ -486,7 +486,7 @@ comes on top of the partition's 380 ps. The partition's capture flops
 already take their falling edge through one delay buffer, about 26 ps after
 the mean arrival of the lane tree, and sign-off holds port registers within
 5% of the period (47 ps) of that mean, so a second buffer (59 ps) is refused.
-Flat timing of the block therefore misses the sample setup by about 20 ps at
+Flat timing of the block therefore misses the sample setup by 24 ps at
 SS. Closing it needs a faster capture cell (a non-scan falling-edge flop) or
 a budget of less than 380 ps at the block's pins.
 

@@ -20,6 +20,7 @@ module rxdsp_tb;
   localparam int SAVE_CYCLES = 1000;
   localparam int ADAPT_CYCLES = 40000;
   localparam int WANDER_FAST_PS = 188;
+  localparam int SCAN_PERIOD_PS = 10000;
 
   localparam int REG_ID = 'h000;
   localparam int REG_CONTROL = 'h001;
@@ -48,6 +49,8 @@ module rxdsp_tb;
 
   // Clocks and resets
   int period_ps;
+  int core_period_ps;
+  bit scan_on = 1'b0;
   logic core_clk;
   logic core_rst_n;
   logic lane_rst_n[LANES];
@@ -130,9 +133,9 @@ module rxdsp_tb;
       wait_until_ps(edge_ps);
       core_clk = 1'b1;
       core_cycle++;
-      wait_until_ps(edge_ps + period_ps / 2);
+      wait_until_ps(edge_ps + core_period_ps / 2);
       core_clk = 1'b0;
-      edge_ps += period_ps;
+      edge_ps += core_period_ps;
     end
   end
 
@@ -176,7 +179,7 @@ module rxdsp_tb;
   end
 
   rxdsp dut (
-    .lane0_clk          (lane_clk[0]),
+    .lane0_clk          (lane_clk[0] & ~scan_on),
     .lane0_sample       (sample[0]),
     .lane0_sample_odd   (sample_odd[0]),
     .lane0_pe           (pe[0]),
@@ -184,7 +187,7 @@ module rxdsp_tb;
     .lane0_trim_index   (trim_index[0]),
     .lane0_trim_value   (trim_value[0]),
     .lane0_rst_n        (lane_rst_n[0]),
-    .lane1_clk          (lane_clk[1]),
+    .lane1_clk          (lane_clk[1] & ~scan_on),
     .lane1_sample       (sample[1]),
     .lane1_sample_odd   (sample_odd[1]),
     .lane1_pe           (pe[1]),
@@ -192,7 +195,7 @@ module rxdsp_tb;
     .lane1_trim_index   (trim_index[1]),
     .lane1_trim_value   (trim_value[1]),
     .lane1_rst_n        (lane_rst_n[1]),
-    .lane2_clk          (lane_clk[2]),
+    .lane2_clk          (lane_clk[2] & ~scan_on),
     .lane2_sample       (sample[2]),
     .lane2_sample_odd   (sample_odd[2]),
     .lane2_pe           (pe[2]),
@@ -200,7 +203,7 @@ module rxdsp_tb;
     .lane2_trim_index   (trim_index[2]),
     .lane2_trim_value   (trim_value[2]),
     .lane2_rst_n        (lane_rst_n[2]),
-    .lane3_clk          (lane_clk[3]),
+    .lane3_clk          (lane_clk[3] & ~scan_on),
     .lane3_sample       (sample[3]),
     .lane3_sample_odd   (sample_odd[3]),
     .lane3_pe           (pe[3]),
@@ -208,7 +211,7 @@ module rxdsp_tb;
     .lane3_trim_index   (trim_index[3]),
     .lane3_trim_value   (trim_value[3]),
     .lane3_rst_n        (lane_rst_n[3]),
-    .core_clk           (core_clk),
+    .core_clk           (core_clk & ~scan_on),
     .core_rst_n         (core_rst_n),
     .dec_data           (dec_data),
     .dec_valid          (dec_valid),
@@ -218,8 +221,8 @@ module rxdsp_tb;
     .cfg_out_data       (cfg_out_data),
     .cfg_out_valid      (cfg_out_valid),
     .cfg_out_ready      (cfg_out_ready),
-    .scan_clk           (1'b0),
-    .scan_mode          (1'b0),
+    .scan_clk           (core_clk & scan_on),
+    .scan_mode          (scan_on),
     .scan_en            (1'b0),
     .scan_in            (72'd0),
     .scan_out           (scan_out)
@@ -998,6 +1001,27 @@ module rxdsp_tb;
     out_ready_percent = 100;
     if (responses.size() != 0)
       fail($sformatf("%0d responses more than packets", responses.size()));
+    scan_clock_check();
+  endtask
+
+  // With scan_mode set and the functional clocks stopped, every clock root takes
+  // scan_clk, so a core reset must still reload all four lanes and start their buffers.
+  // The lane monitors sample on the functional lane clocks, so trim values go unjudged.
+  task automatic scan_clock_check();
+    trim_value_check = 1'b0;
+    check_enable = 1'b0;
+    core_rst_n = 1'b0;
+    core_reset_cycle = core_cycle;
+    cycles(4);
+    scan_on = 1'b1;
+    core_period_ps = SCAN_PERIOD_PS;
+    cycles(RESET_CYCLES + 4);
+    core_rst_n = 1'b1;
+    cycles(1);
+    wait_init();
+    cycles(4 * RELOAD_WORDS + 300);
+    reg_expect(REG_ID, '1, 32'h5258_0001);
+    reg_expect(REG_STATUS, 'hff00, 'hf000);
   endtask
 
   // Lane setup shared by the reset runs: sub-converter offsets and gains that only the
@@ -2264,7 +2288,8 @@ module rxdsp_tb;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     stream_seed = $urandom;
-    period_ps = int'(period_ns * 1000.0);
+    core_period_ps = int'(period_ns * 1000.0);
+    period_ps = core_period_ps;
 
     judge = 1'b0;
     check_enable = 1'b0;

@@ -555,7 +555,7 @@ Marker search and a write to a marker         The search restarts with the new v
 register                                      words later, or about 22 words later after a
                                               write to ``MARKER_PERIOD``.
 Coefficient reload and a coefficient write    The write goes into the accumulator and its
-to a lane that is reloading                   value is sent after the reload.
+to a lane that is reloading or held in reset  value is sent after the reload.
 ============================================  =============================================
 
 Histograms

@@ -24,15 +24,19 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
 
+# The sample buses arrive with their forwarded lane clock, and the phase error
+# returns to the CDR on that clock, so both count from the clock at the pin.
 [[timing.port]]
 name = "lane*_sample*"
 modes = ["func"]
 input_ns = [0.0, 0.38]
+against = "pin"
 
 [[timing.port]]
 name = "lane*_pe*"
 modes = ["func"]
 output_ns = [0.0, 0.42]
+against = "pin"
 
 [[timing.port]]
 name = "dec_*"
@@ -70,3 +74,8 @@ min = 55
 [[goal]]
 figure = "bench_slips"
 max = 0
+
+# Outline at RTL freeze: 52% starting utilization of everything placed, at 10:3
+[[goal]]
+figure = "die_area_um2"
+max = 92920

@@ -34,3 +34,8 @@ ir_drop_pct = 0.5
 [[goal]]
 figure = "bench_pe_latency_cycles"
 max = 14
+
+# Outline at RTL freeze: 58% starting utilization, square
+[[goal]]
+figure = "die_area_um2"
+max = 10420

@@ -65,7 +65,7 @@ ECO_PARASITICS_rxdsp_lane ?=
 ECO_PARASITICS_rxdsp ?=
 
 # inputs of each stage, by level
-inputs_synth = $(RTL_$(1)) $(SDC_$(1)) tools/synth.tcl $(KIT_LIBS_SS) $(filter $(LANE_VIEWS)/%,$(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)))
+inputs_synth = $(RTL_$(1)) $(call SDC_FILES,$(1)) tools/synth.tcl $(KIT_LIBS_SS) $(filter $(LANE_VIEWS)/%,$(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)))
 inputs_floorplan = $(BUILD)/$(1)/synth/synth.v flow/kit.tcl flow/$(1).cfg.tcl flow/floorplan.tcl flow/macros.tcl $(MACRO_LEFS_$(1))
 inputs_scan = $(BUILD)/$(1)/2_floorplan.odb flow/kit.tcl flow/$(1).cfg.tcl flow/scan_swap.tcl
 inputs_place = $(BUILD)/$(1)/3_scan.odb flow/kit.tcl flow/$(1).cfg.tcl flow/place.tcl flow/scan_stitch.tcl $(call SDC_FILES,$(1)) $(MACRO_LIBS_$(1))

@@ -5,6 +5,7 @@
 #   make check-clocks     insertion delay and skew of every tree
 #   make flat-timing      setup and hold, the top flat across its partitions, both modes
 #   make check-latency    lane clock edges from the sample pins to pe
+#   make lane-budgets     the partition's lane budgets against the top's share
 #   make equiv-lane       the placed lane's netlist against the RTL
 #   make check-tests      each check on its bad input in tests/cases, where it must fail
 
@@ -81,6 +82,23 @@ check-latency: CHECK_CORNERS = SS
 check-latency: $(CHECK_INPUTS)
 	$(call run_checks,latency,func,latency.tcl)
 
+# The partition's lane budgets against the top's delays between the block and partition
+# pins, on the routed top and the partition's views
+LANE_INTERFACES ?= constraints/rxdsp_lane.interfaces.sdc
+budget_session = CORNER=$(1) REPORT=$(2) LANE_VIEWS=$(abspath $(LANE_VIEWS)) TPRAM_VIEWS=$(abspath $(TPRAM_VIEWS)) \
+  TOP_NETLIST=$(BUILD)/rxdsp/6_final.v TOP_PARASITICS=$(BUILD)/rxdsp/6_final.spef SDC_FILE=constraints/rxdsp.func.sdc \
+  PARTITION_INTERFACES=$(3) THREADS=$(CHECK_THREADS) $(PNR_SHELL) scripts/lane_budgets.tcl > "$$(echo $(2) | sed 's/rpt$$/log/')" 2>&1
+lane-budgets:
+	@mkdir -p $(CHECKS); status=0; \
+	for corner in $(CHECK_CORNERS); do \
+	  report=$(CHECKS)/budgets.$$corner.rpt; \
+	  if $(call budget_session,$$corner,$$report,$(LANE_INTERFACES)); then \
+	    echo "budgets: $$corner passed"; \
+	  else \
+	    echo "budgets: $$corner FAILED, see $$report and its log"; status=1; \
+	  fi; \
+	done; exit $$status
+
 # Each check must fail on its bad input, a small lane netlist (bad.v, with parasitics left
 # out) and its own constraints in tests/cases/NAME.
 CHECK_CASES := check_gray:check_gray.tcl check_clocks:check_clocks.tcl flat_timing:flat_timing.tcl latency:latency.tcl
@@ -95,7 +113,15 @@ check-tests:
 	  else \
 	    echo "$$case failed its bad input, as it must"; \
 	  fi; \
-	done; exit $$status
+	done; \
+	report=$(CHECKS)/cases/lane_budgets.rpt; \
+	if $(call budget_session,SS,$$report,tests/cases/lane_budgets/rxdsp_lane.interfaces.sdc); then \
+	  echo "lane_budgets passed its bad input"; status=1; \
+	elif grep -q '^Error' $(CHECKS)/cases/lane_budgets.log; then \
+	  echo "lane_budgets could not run, see $(CHECKS)/cases/lane_budgets.log"; status=1; \
+	else \
+	  echo "lane_budgets failed its bad input, as it must"; \
+	fi; exit $$status
 
 # equivalence of the last netlist of the layout's part of continuous integration
 $(BUILD)/rxdsp_lane/4_place.v: $(BUILD)/rxdsp_lane/4_place.odb scripts/write_netlist.tcl
@@ -112,5 +138,5 @@ check-bumps: $(BUILD)/rxdsp/2_floorplan.odb
 	{ echo '$(BUMPS_HEADER)'; cat $(BUILD)/rxdsp/bumps.toml; } | cmp -s - signoff/rxdsp.bumps.toml || \
 	  { echo "signoff/rxdsp.bumps.toml differs from the floorplan's bump points"; exit 1; }
 
-signoff-scripts: check-gray check-clocks flat-timing check-latency
-.PHONY: check-gray check-clocks flat-timing check-latency check-tests equiv-lane check-bumps
+signoff-scripts: check-gray check-clocks flat-timing check-latency lane-budgets
+.PHONY: check-gray check-clocks flat-timing check-latency lane-budgets check-tests equiv-lane check-bumps

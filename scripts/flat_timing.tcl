@@ -22,6 +22,34 @@ foreach {check side} {setup max hold min} {
   incr failing $count
 }
 
+# The lane interfaces, timed from lane clock at the block's pins: the sample window at the
+# capture flops, and the margin of pe and the trims at the pins
+if {$mode eq "func"} {
+  if {$level eq $partition} {
+    set interfaces [list sample [get_ports {sample* sample_odd}] {} output {} [get_ports {pe* trim_*}]]
+  } else {
+    set interfaces [list sample [get_ports lane*_sample*] {} output {} [get_ports {lane*_pe* lane*_trim_*}]]
+  }
+  puts $report ""
+  puts $report "Lane interfaces from the pin clock"
+  puts $report ""
+  puts $report [format "%-8s %-6s %10s %9s  %s" interface check "worst ns" paths "worst endpoint"]
+  foreach {interface from to} $interfaces {
+    foreach {check side} {setup max hold min} {
+      set paths [expr {$interface eq "sample"
+        ? [find_timing_paths -from $from -path_delay $side -group_path_count 100000 -endpoint_path_count 1]
+        : [find_timing_paths -to $to -path_delay $side -group_path_count 100000 -endpoint_path_count 1]}]
+      if {![llength $paths]} { error "no $check paths on the $interface interface" }
+      set worst [lindex $paths 0]
+      foreach path $paths {
+        if {[get_property $path slack] < [get_property $worst slack]} { set worst $path }
+      }
+      puts $report [format "%-8s %-6s %10.4f %9d  %s" $interface $check [expr {[get_property $worst slack] / 1000.0}] \
+        [llength $paths] [get_full_name [get_property $worst endpoint]]]
+    }
+  }
+}
+
 # unconstrained endpoints and the worst paths of each kind
 puts $report ""
 with_output_to_variable text { check_setup -unconstrained_endpoints }

@@ -31,11 +31,13 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
-# The trims go to the same AFE on the same clock as the phase error.
+# The trims go to the same AFE on the same clock as the phase error, so they take its
+# budget, counted from the clock at the pin.
 [[timing.port]]
 name = "lane*_trim_*"
 modes = ["func"]
 output_ns = [0.0, 0.42]
+against = "pin"
 
 [[macro]]
 name = "rxdsp_lane"

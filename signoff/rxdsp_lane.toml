@@ -30,20 +30,25 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 5.0]
 
 # partition budgets, derived from the top's in the plan
+# The lane interfaces count from lane_clk at the partition pin, as the top's count from
+# the block pin.
 [[timing.port]]
 name = "sample*"
 modes = ["func"]
-input_ns = [0.0, 0.38]
+input_ns = [0.01, 0.42]
+against = "pin"
 
 [[timing.port]]
 name = "pe*"
 modes = ["func"]
-output_ns = [0.0, 0.42]
+output_ns = [0.01, 0.47]
+against = "pin"
 
 [[timing.port]]
 name = "trim_*"
 modes = ["func"]
-output_ns = [0.0, 0.42]
+output_ns = [0.01, 0.47]
+against = "pin"
 
 [[timing.port]]
 name = "dec_*"

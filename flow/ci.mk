@@ -7,16 +7,40 @@ CI_BUILD := $(BUILD)/ci
 CI_VIEWS := $(CI_BUILD)/lane_views
 CI_SIGNOFF := $(BUILD)/signoff
 
-# Line and branch coverage counts from RTL freeze on.
-ci-function:
-	signoff run signoff/rxdsp_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)/ci.rxdsp_lane.function -j $(THREADS)
-	signoff run signoff/rxdsp.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)/ci.rxdsp.function -j $(THREADS)
+# The three parts run side by side on 14 of the 15 cores: three jobs at a time, the top's
+# function run on 8 cores, the lane's on 4 and one layout step on 2. The top's mutant runs
+# are the longest step, so they get the largest share. The lane's layout is the same at 2
+# threads as at 8.
+CI_JOBS ?= 3
+CI_TOP_CORES ?= 8
+CI_LANE_CORES ?= 4
+CI_LAYOUT_THREADS ?= 2
 
-ci-lane: rxdsp_lane.place rxdsp_lane.check
-	DEF_FILE=$(BUILD)/rxdsp_lane/4_place.def MACRO_LEFS="" $(PNR_SHELL) scripts/check_placed.tcl
-	python3 scripts/check_vt_share.py $(BUILD)/rxdsp_lane/4_place.def
-	signoff run signoff/rxdsp_lane.toml --early $(BUILD)/rxdsp_lane/4_place.def --out $(CI_SIGNOFF)/ci.rxdsp_lane.early -j $(THREADS)
-	$(MAKE) equiv-lane
+# Every check runs, even after another has failed, and make exits non-zero if any failed.
+ci:
+	$(MAKE) -j $(CI_JOBS) --keep-going --output-sync=target THREADS=$(CI_LAYOUT_THREADS) \
+	  ci-function ci-lane ci-top
+
+# Line and branch coverage counts from RTL freeze on.
+ci-function: ci-function-top ci-function-lane
+
+ci-function-top:
+	signoff run signoff/rxdsp.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)/ci.rxdsp.function -j $(CI_TOP_CORES)
+
+ci-function-lane:
+	signoff run signoff/rxdsp_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)/ci.rxdsp_lane.function -j $(CI_LANE_CORES)
+
+# placed lane
+ci-lane: rxdsp_lane.check ci-lane-placed ci-lane-vt ci-lane-early equiv-lane
+
+ci-lane-placed: $(BUILD)/rxdsp_lane/4_place.def
+	DEF_FILE=$< MACRO_LEFS="" $(PNR_SHELL) scripts/check_placed.tcl
+
+ci-lane-vt: $(BUILD)/rxdsp_lane/4_place.def
+	python3 scripts/check_vt_share.py $<
+
+ci-lane-early: $(BUILD)/rxdsp_lane/4_place.def
+	signoff run signoff/rxdsp_lane.toml --early $< --out $(CI_SIGNOFF)/ci.rxdsp_lane.early -j $(THREADS)
 
 # views of the placed lane, ideal clocks and estimated wires
 $(CI_VIEWS)/rxdsp_lane.lef: $(BUILD)/rxdsp_lane/4_place.odb flow/views.tcl scripts/merge_views.py \
@@ -32,10 +56,10 @@ $(CI_VIEWS)/rxdsp_lane.lef: $(BUILD)/rxdsp_lane/4_place.odb flow/views.tcl scrip
 	    -o $(CI_VIEWS)/rxdsp_lane.$$corner.lib || exit 1; \
 	done
 
+# top on the lane's views
 ci-top: $(CI_VIEWS)/rxdsp_lane.lef
 	$(MAKE) BUILD=$(CI_BUILD) LANE_VIEWS=$(CI_VIEWS) rxdsp.synth
 	signoff run signoff/rxdsp.toml --early $(CI_BUILD)/rxdsp/synth/synth.v -D lane_views=$(CI_VIEWS) \
 	  --out $(CI_SIGNOFF)/ci.rxdsp.early -j $(THREADS)
 
-ci: ci-lane ci-top ci-function
-.PHONY: ci ci-function ci-lane ci-top
+.PHONY: ci ci-function ci-function-top ci-function-lane ci-lane ci-lane-placed ci-lane-vt ci-lane-early ci-top

@@ -2,15 +2,16 @@
 
 # lane_clk interface: samples in, phase error and trims out
 # These budgets count from lane_clk at the partition pin, as the top's count from the
-# block pin, so the tree's insertion lies inside them. Each is the top's budget with the
-# top's own wire and port buffer between the two pins added or taken off (doc/plan.rst,
-# Port budgets), rounded to 5 ps with room for the top's repair.
+# block pin, so the tree's insertion lies inside them. Each longest delay is the top's
+# with its own port buffer and wire between the two pins added (doc/plan.rst, Port
+# budgets), rounded up with room for the top's repair. The shortest stay at 0, since the
+# top's port buffers always take longer than its wire from the clock pin.
 set lane_inputs [get_ports {sample* sample_odd}]
 set lane_outputs [get_ports {pe* trim_valid trim_index* trim_value*}]
 set_input_delay -clock lane_clk -max 420 $lane_inputs
-set_input_delay -clock lane_clk -min 10 $lane_inputs
+set_input_delay -clock lane_clk -min 0 $lane_inputs
 set_output_delay -clock lane_clk -max 470 $lane_outputs
-set_output_delay -clock lane_clk -min 10 $lane_outputs
+set_output_delay -clock lane_clk -min 0 $lane_outputs
 
 # lane clock duty cycle
 # The samples are captured on the falling edge of lane_clk, and the AFE holds the clock's

@@ -35,19 +35,19 @@ output_ns = [0.0, 5.0]
 [[timing.port]]
 name = "sample*"
 modes = ["func"]
-input_ns = [0.01, 0.42]
+input_ns = [0.0, 0.42]
 against = "pin"
 
 [[timing.port]]
 name = "pe*"
 modes = ["func"]
-output_ns = [0.01, 0.47]
+output_ns = [0.0, 0.47]
 against = "pin"
 
 [[timing.port]]
 name = "trim_*"
 modes = ["func"]
-output_ns = [0.01, 0.47]
+output_ns = [0.0, 0.47]
 against = "pin"
 
 [[timing.port]]

@@ -189,17 +189,7 @@ afe-views:
 .PHONY: xcheck afe-views $(foreach level,$(LEVELS),vt-share-$(level))
 
 # hand-off to chip integration
-HANDOFF := $(BUILD)/handoff
-handoff: gds views
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/pins $(HANDOFF)/constraints
-	for level in $(LEVELS); do \
-	  cp $(BUILD)/$$level/6_final.gds $(HANDOFF)/$$level.gds; \
-	  cp $(BUILD)/$$level/6_final.v $(HANDOFF)/$$level.v; \
-	  cp $(BUILD)/$$level/6_final.spef $(HANDOFF)/$$level.spef; \
-	  cp $(BUILD)/$$level/pins/*.txt $(HANDOFF)/pins/; \
-	done
-	cp $(LANE_VIEWS)/rxdsp_lane.lef $(foreach corner,SS TT FF,$(LANE_VIEWS)/rxdsp_lane.$(corner).lib) $(HANDOFF)/
-	cp constraints/*.sdc $(HANDOFF)/constraints/
+include flow/handoff.mk
 
 # pin order for integration
 pins: $(BUILD)/rxdsp/2_floorplan.odb $(BUILD)/rxdsp_lane/2_floorplan.odb

@@ -1,5 +1,6 @@
-# Partition views for the top: abstract and one timing view per corner and mode, from the
-# routed lane, or from an earlier stage (VIEW_STAGE) for a top that starts before it
+# Abstract and one timing view per corner and mode of a level: the lane's for the top and
+# both for integration, from the routed level, or from an earlier stage (VIEW_STAGE) for a
+# top that starts before it
 
 source $::env(FLOW_DIR)/kit.tcl
 set_thread_count $threads
@@ -7,7 +8,8 @@ set_thread_count $threads
 # One corner and mode a session, so that no view takes another corner's clock-to-output.
 # The SDC has no driving cell on the clock ports, which would count into every arc of the view.
 set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_final"}]
-read_views $::env(MACRO_LEFS) $::env(MACRO_LIBS)
+# A partition inside the level is read at the session's corner, the SRAMs in their one view.
+read_views $::env(MACRO_LEFS) [lmap lib $::env(MACRO_LIBS) { regsub {\.SS\.lib$} $lib ".$corner.lib" }]
 read_db $::env(BUILD_DIR)/$stage.odb
 set ::clock_tree_built [expr {$stage ni {4_place}}]
 read_sdc $::env(SDC_FILE)

@@ -56,17 +56,19 @@ AFE interface
 The AFE launches each sample word and ``laneN_sample_odd`` on the rising edge
 of ``laneN_clk`` and holds them stable from 380 ps after that edge at the
 block pin until the next rising edge. The block captures them on the falling
-edge of its lane clock tree, whose insertion from the pin is at most 350 ps.
-The falling edge is then between 470 ps and 821 ps after the rising edge at
-the pin, inside the window. The capture assumes a duty cycle of 50%. Each 1%
-of error moves the falling edge by 9.4 ps. We assume an error of at most 5%
-(47 ps), which the AFE owner is to confirm.
+edge of its lane clock tree, so the capture lies half a period plus the
+tree's insertion after the rising edge at the pin. The capture assumes a duty
+cycle of 50% within 5%. Each 1% of error moves the falling edge by 9.4 ps, so
+the constraints allow 47 ps either way on every half-cycle transfer.
 
-``laneN_pe`` and ``laneN_trim_*`` leave registers on the same tree. At the pin
-they change between 0 and 521 ps after the rising edge of ``laneN_clk``, so
-they are stable for at least the last 420 ps before each rising edge. Both
-windows are to be checked against the pin clock by a timing report of the
-flow, which is planned but not yet written. A gain
+``laneN_pe`` and ``laneN_trim_*`` leave registers on the same tree and are
+stable at the pin for at least the last 420 ps before each rising edge.
+
+Both windows are timed from ``laneN_clk`` at the block pin, by sign-off at
+each level and flat by ``make flat-timing``. On the layouts of release 1.0
+(run ``checks-7``, flat at SS and FF) the sample capture has at least 44.8 ps
+of setup slack and 193.7 ps of hold slack, and ``pe`` and the trims at least
+77.0 ps of setup slack and 176.9 ps of hold slack. A gain
 trim is one cycle of ``laneN_trim_valid`` with its index and value.
 
 The AFE slice as the block assumes it is given by three views in
@@ -183,3 +185,60 @@ up to 100 MHz. In that mode a clock mux at the root of every tree selects
 its data when it holds an odd number of flops. In functional operation ``scan_mode`` and
 ``scan_en`` must be 0. Only the shift mode is timed, so capture with
 ``scan_en`` at 0 is not signed off.
+
+Hand-off views
+==============
+
+``make handoff`` builds both levels from their sources and collects what chip
+integration receives in ``build/handoff``. From a clean checkout it takes
+about 10 minutes with ``THREADS=4``. Nothing in the folder is committed.
+
+====================================  ==============================================
+File                                  Content
+====================================  ==============================================
+``gds/rxdsp.gds``                     the block, with the lane partitions merged in
+                                      and the 12 SRAMs as black boxes
+``gds/rxdsp_lane.gds``                the lane partition
+``lef/LEVEL.lef``                     abstract of each level, every layer that it
+                                      routes blocked whole
+``lib/LEVEL.SS.lib``, ``.FF.lib``     timing views of each level, both modes in one
+                                      cell
+``verilog/LEVEL.v``                   final netlists with the scan chains, fill and
+                                      taps left out
+``spef/LEVEL.SS.spef``, ``.FF.spef``  parasitics of each level
+``constraints/LEVEL.MODE.sdc``        constraints of the modes ``func`` and
+                                      ``shift``, with the files that they source
+``pins/LEVEL.EDGE.txt``               pin order, as the floorplan placed the pins
+``afe/``                              the AFE black-box views
+``readback.rpt``                      the readback of every timing view
+``manifest.csv``                      every other file with its sha256, its source
+                                      and the commit of the checkout
+====================================  ==============================================
+
+Each timing view is written in a session of its own, one corner and one mode
+at a time, from ``constraints/LEVEL.MODE.views.sdc``. That file holds the
+mode's constraints without the driving cell of the inputs, because the driver's
+delay would otherwise count into every arc of the view. ``LEVEL.MODE.sdc`` is
+the same with the driving cell added, as integration applies it. The shift
+view's arcs on ``scan_clk`` are then joined to the functional view. ASAP7 has
+one set of RC rules, so the SPEF of both corners is the same extraction. The
+constraints refer the port delays to the mean clock arrival through the
+sign-off helper ``/opt/signoff/sdc.tcl``, which must be installed where they
+are read, and they source each other by the path ``constraints/``, so they are
+read from the hand-off folder itself.
+
+The readback checks each Liberty and LEF view against the netlist that it
+stands for, at SS and FF in both modes. The level's netlist and parasitics are
+timed in the place-and-route shell, with a partition inside by its hand-off
+views. The level's own LEF and Liberty views are then loaded in OpenROAD's
+timer with a netlist that holds one instance of the level. The LEF pins must
+match the Liberty pins bit for bit, and every port that has a clocked delay
+and no exception or case analysis must show the same worst setup and hold
+slack on both sides, within 5 ps. Port delays count here from the clock edge
+at the port, where a view's arcs start, not from the mean arrival. The
+largest difference at one port is about 1 ps.
+
+``make handoff-test`` runs the readback on the small block in
+``tests/cases/handoff``. It must pass that block's good views and fail three
+bad ones: a view written from the netlist before its last change, a view of
+the wrong corner and a LEF view that lacks a pin.

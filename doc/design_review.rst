@@ -158,8 +158,10 @@ Second reading
      - Fixed. The samples are captured on the falling edge, which lies in
        the AFE's window for any insertion from -90 ps to 470 ps (window in
        ``interface.rst``, "Sample capture").
-     - placed timing of the input registers at SS and FF, pin-referred
-       timing report of the flow (planned)
+     - sign-off's timing of the lane ports from the clock at the pin at
+       both levels, with the 47 ps duty-cycle allowance, and
+       ``make flat-timing`` (sample window and ``pe`` margin at SS and FF,
+       run ``checks-7``)
    * - C2
      - Adapting the data level together with the gains and taps lets the
        whole signal shrink towards zero.

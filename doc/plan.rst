@@ -426,21 +426,39 @@ half a period (470.5 ps) after their rising edge, that is, the tree's
 insertion plus 470.5 ps after the pin edge. With the planned 350 ps tree that
 is 820.5 ps, which leaves 440 ps of setup and 120 ps of hold in the window
 before skew, flop times and uncertainty. A smaller insertion at the FF corner
-only moves the edge towards the middle of the window.
+moves the edge towards the start of the window, so setup binds there as much
+as at SS.
 
-Sign-off counts the port budget from the mean clock arrival at the registers,
-which is a different view. There the 380 ps input delay leaves 470.5 ps less
-380 ps and 28 ps of uncertainty, about 60 ps, for the input buffer, the wire
-and the flop's setup. The 151 capture flops are therefore placed at their
-pins.
+The falling edge depends on the duty cycle of ``laneN_clk``. The AFE holds it
+to 50% within 5% of the period, so the edge may come 47 ps early or late. The
+constraints of both levels add the 47 ps to the uncertainty of every
+half-cycle transfer on a lane clock (rise to fall and fall to rise), which
+gives 75 ps for setup and 55 ps for hold there.
 
 ``pe`` and ``trim_*`` go the other way. They leave registers on the lane tree,
 so at the pin they change the insertion plus the flop and wire delay after
 the pin edge, and the CDR needs them 420 ps before the next edge. At 350 ps of
-insertion the register and its wire may take at most 171 ps, against the
-493 ps that the mean-referred budget allows. These registers are placed at
-their pins too. A pin-referred timing report of the flow (planned) checks the
-sample window and both output paths against the pin clock at SS and FF.
+insertion the register and its wire may take at most 143 ps after 28 ps of
+uncertainty, so these registers are placed at their pins, and ``pe`` is the
+tightest of the lane interfaces.
+
+Both interfaces are timed from the clock at the pin at each level and flat
+(``make flat-timing``, which reports the sample window and the output margin
+at SS and FF). On the layouts of release 1.0 (run ``checks-7``):
+
+=====================  ==========  ==========  ==========  ==========
+Slack, ps              Sample      Sample      ``pe`` and  ``pe`` and
+                       setup       hold        trims,      trims,
+                                               setup       hold
+=====================  ==========  ==========  ==========  ==========
+lane alone, SS         +20.1       +172.2      +43.2       +291.9
+lane alone, FF         +19.5       +277.6      +226.4      +165.1
+block flat, SS         +44.8       +193.7      +77.0       +316.0
+block flat, FF         +50.6       +288.3      +261.9      +176.9
+=====================  ==========  ==========  ==========  ==========
+
+The partition alone has less slack than the block flat because its budgets
+carry the top's longest port buffer with room to spare (below).
 
 Port budgets
 ============
@@ -448,47 +466,77 @@ Port budgets
 The top's budgets are the specification's. Each partition's budgets are
 derived from them.
 
-====================================  =============  ==============  ==============
-Top ports                             Clock          Input           Output
-====================================  =============  ==============  ==============
-``laneN_sample``, ``_sample_odd``     ``laneN_clk``  0 to 380 ps
-``laneN_pe``                          ``laneN_clk``                  0 to 420 ps
-``laneN_trim_*``                      ``laneN_clk``                  0 to 420 ps
-``dec_data``, ``dec_valid``           ``core_clk``                   0 to 470 ps
-``cfg_in_*``, ``cfg_out_*``           ``core_clk``   0 to 520 ps     0 to 520 ps
-``scan_in``, ``scan_out``             ``scan_clk``   0 to 3 ns       0 to 3 ns
-resets                                none           700 ps bound
-====================================  =============  ==============  ==============
+====================================  =============  ==============  ==============  ==============
+Top ports                             Clock          Counted from    Input           Output
+====================================  =============  ==============  ==============  ==============
+``laneN_sample``, ``_sample_odd``     ``laneN_clk``  pin             0 to 380 ps
+``laneN_pe``                          ``laneN_clk``  pin                             0 to 420 ps
+``laneN_trim_*``                      ``laneN_clk``  pin                             0 to 420 ps
+``dec_data``, ``dec_valid``           ``core_clk``   mean arrival                    0 to 470 ps
+``cfg_in_*``, ``cfg_out_*``           ``core_clk``   mean arrival    0 to 520 ps     0 to 520 ps
+``scan_in``, ``scan_out``             ``scan_clk``   mean arrival    0 to 3 ns       0 to 3 ns
+resets                                none                           700 ps bound
+====================================  =============  ==============  ==============  ==============
 
+The lane interfaces count from the lane clock at the block pin, because the AFE
+launches the samples and takes ``pe`` back on that clock as it stands at the
+pin. Every other budget counts from the mean clock arrival at the registers.
 The specification gives no budget for ``laneN_trim_*``. They go to the same
-AFE on the same clock as ``laneN_pe``, so we use the same 420 ps.
+AFE on the same clock as ``laneN_pe``, so we use the same 420 ps, counted the
+same way.
 
-======================================  ============  ==============  ==============
-Partition ports                         Clock         Input           Output
-======================================  ============  ==============  ==============
-``sample``, ``sample_odd``              ``lane_clk``  0 to 380 ps,
-                                                      falling edge
-``pe``, ``trim_*``                      ``lane_clk``                  0 to 420 ps
-``dec_*``, ``err_*``, ``coef_ready``,   ``core_clk``                  0 to 613 ps
+======================================  ============  ==============  ==============  ==============
+Partition ports                         Clock         Counted from    Input           Output
+======================================  ============  ==============  ==============  ==============
+``sample``, ``sample_odd``              ``lane_clk``  pin             0 to 420 ps,
+                                                                      falling edge
+``pe``, ``trim_*``                      ``lane_clk``  pin                             0 to 470 ps
+``dec_*``, ``err_*``, ``coef_ready``,   ``core_clk``  mean arrival                    0 to 613 ps
 ``status_*``
-``coef_data``, ``coef_valid``,          ``core_clk``  0 to 613 ps
+``coef_data``, ``coef_valid``,          ``core_clk``  mean arrival    0 to 613 ps
 ``recenter``
-``scan_in``, ``scan_out``               ``scan_clk``  0 to 4 ns       0 to 5 ns
-``lane_rst_n``, ``core_rst_n``          none          700 ps bound
-======================================  ============  ==============  ==============
+``scan_in``, ``scan_out``               ``scan_clk``  mean arrival    0 to 4 ns       0 to 5 ns
+``lane_rst_n``, ``core_rst_n``          none                          700 ps bound
+======================================  ============  ==============  ==============  ==============
 
-The sample, ``pe`` and trim ports pass straight through the top to the
-partition pins, so the partition takes the top's budgets unchanged.
+The lane budgets of a partition count from ``lane_clk`` at the partition pin,
+so its tree's insertion lies inside them, as it lies inside the block's. The
+top's share is what lies between the two pins. ``laneN_clk`` runs from the
+block pin to the partition pin straight above it on a bare wire, while each
+sample bit, ``pe`` bit and trim bit passes a port buffer at the top. Moving
+that share across the pin gives the partition's budgets:
 
-This leaves the sample capture short across the hierarchy. Every port has
-a buffer at both levels, and the top's port buffer (about 30 ps at SS)
-comes on top of the partition's 380 ps. The partition's capture flops
-already take their falling edge through one delay buffer, about 26 ps after
-the mean arrival of the lane tree, and sign-off holds port registers within
-5% of the period (47 ps) of that mean, so a second buffer (59 ps) is refused.
-Flat timing of the block therefore misses the sample setup by 24 ps at
-SS. Closing it needs a faster capture cell (a non-scan falling-edge flop) or
-a budget of less than 380 ps at the block's pins.
+* sample input, longest: 380 ps plus the top's latest data delay less its
+  earliest clock delay,
+* sample input, shortest: 0 ps plus the top's earliest data delay less its
+  latest clock delay,
+* ``pe`` and trims, longest: 420 ps plus the top's latest clock delay and
+  latest data delay,
+* ``pe`` and trims, shortest: 0 ps plus the top's earliest clock and data
+  delays.
+
+``make lane-budgets`` measures the top's delays on the routed top with the
+partition's views, derives these figures at SS and FF, and fails when a
+budget in ``constraints/rxdsp_lane.interfaces.sdc`` is looser. On the layouts
+of release 1.0 (run ``checks-7``):
+
+=====================  ==============  ==============  ==========  ==========
+Figure, ps             Top's delays,   Top's delays,   Derived     Partition
+                       SS              FF              (worst)     budget
+=====================  ==============  ==============  ==========  ==========
+clock, pin to pin      2.0 to 2.8      1.0 to 1.4
+sample data            14.3 to 31.2    8.4 to 14.1
+``pe`` data            26.4 to 30.7    14.0 to 16.3
+trim data              19.1 to 33.8    10.5 to 17.8
+sample input, longest                                  409.1       420
+sample input, shortest                                 7.1         0
+outputs, longest                                       456.5       470
+outputs, shortest                                      11.5        0
+=====================  ==============  ==============  ==========  ==========
+
+The longest budgets are rounded up to leave the top's repair about 10 ps. The
+shortest stay at 0 ps, because the top's port buffers always take longer than
+its clock wire, so the derived figures can't go below 0.
 
 A core-side path between a partition and the top's logic has 941 ps less
 28 ps of uncertainty, 913 ps. We keep 100 ps of it for the skew of

@@ -1175,8 +1175,8 @@ module rxdsp_tb;
     lane_reset_case(3, 1'b0);
     lane_reset_case(2, 1'b0);
     lane_reset_case(1, 1'b1);
-    held_reset_case(1);
-    held_reset_case(2);
+    for (int n = 0; n < LANES; n++)
+      held_reset_case(n);
   endtask
 
   // Core reset alone in mid-traffic; the ID is requested in the first cycle after it
@@ -1819,43 +1819,83 @@ module rxdsp_tb;
       expect_coef_word(n, 151, 32'h4000_0000);
       expect_coef_word(n, 154, 32'h0);
     end
-    reset_offset_check();
+    for (int n = 0; n < LANES; n++) begin
+      reset_coef_check(n, 1'b0);
+      reset_coef_check(n, 1'b1);
+    end
   endtask
 
-  // After a lane reset every offset is 0 until the reload sends it. Lane 0 takes constant
-  // zero samples, so each record falls in bin 160, and only an offset of 127 on
-  // sub-converter 49 would put its records in bin 97. Offset 49 is set to 127, then set
-  // back to 0 in the accumulator during the reset, and a save of lane 0 holds the reload
-  // back for about 600 cycles, so bin 97 must stay empty all through.
-  task automatic reset_offset_check();
+  // After a lane reset every offset and skew is 0 until the reload sends it, which a save of
+  // the lane holds back for about 600 cycles. The coefficient is set, then set back to 0 in
+  // the accumulator during the reset, and its bin must stay empty all through. For the
+  // offset the lane takes constant zero samples, so each record falls in bin 160, and only
+  // an offset of 127 on sub-converter 49 would put its records in bin 97. For the skew,
+  // samples 11 and 13 of every word are -24 and +24 (at -96 and +96, bin 128) and the rest
+  // 0, so a skew of 64 on sub-converter 12 would move its sample to -48 and its records
+  // from bin 160 to bin 112.
+  task automatic reset_coef_check(int lane, bit skew);
     logic [31:0] count;
     logic [31:0] unused;
     longint released;
+    longint elapsed;
+    logic [31:0] zero_records;
+    string kind;
     int mark;
+    int index;
+    int value;
+    int bin;
     check_hold = 1'b0;
-    level_sample[0] = 6'd0;
-    level_on[0] = 1'b1;
-    coef_write(0, 49, 127);
+    if (skew) begin
+      kind = "skew";
+      index = 112;
+      value = 64;
+      bin = 112;
+      vector_sample[lane] = '0;
+      vector_sample[lane][6 * 11 +: 6] = 6'd40;
+      vector_sample[lane][6 * 13 +: 6] = 6'd24;
+      vector_odd[lane] = 1'b0;
+      vector_on[lane] = 1'b1;
+    end else begin
+      kind = "offset";
+      index = 49;
+      value = 127;
+      bin = 97;
+      level_sample[lane] = 6'd0;
+      level_on[lane] = 1'b1;
+    end
+    coef_write(lane, index, value);
     cycles(20);
-    lane_reset_assert(0);
+    lane_reset_assert(lane);
     cycles(2 * RESET_CYCLES);
-    coef_write(0, 49, 0);
+    coef_write(lane, index, 0);
     reg_write(REG_CONTROL, CONTROL_HIST);
-    hist_read(0, 97, 1'b1, count);
-    hist_read(0, 160, 1'b1, count);
-    mark = trim_count[0];
-    lane_reset_release(0);
+    hist_read(lane, bin, 1'b1, count);
+    hist_read(lane, 128, 1'b1, count);
+    hist_read(lane, 160, 1'b1, count);
+    mark = trim_count[lane];
+    lane_reset_release(lane);
     released = core_cycle;
-    access(OP_SAVE, 0, 0, '0, 0, unused);
-    wait_trims(0, mark + 50, 3000);
+    access(OP_SAVE, lane, 0, '0, 0, unused);
+    wait_trims(lane, mark + 50, 3000);
     cycles(50);
-    hist_read(0, 97, 1'b0, count);
+    reg_write(REG_CONTROL, 0);
+    elapsed = core_cycle - released;
+    hist_read(lane, bin, 1'b0, count);
     if (count !== 32'd0)
-      fail($sformatf("lane 0: %0d records with offset 49 at 127 after a reset, before or after its reload", count));
-    hist_read(0, 160, 1'b0, count);
-    if (count < (core_cycle - released) / 4)
-      fail($sformatf("lane 0: bin 160 holds %0d records, %0d cycles after its reset", count, core_cycle - released));
-    level_on[0] = 1'b0;
+      fail($sformatf("lane %0d: %0d records in bin %0d after a reset, as with %s %0d still at %0d before its reload",
+                     lane, count, bin, kind, index % 50, value));
+    hist_read(lane, 160, 1'b0, count);
+    zero_records = count;
+    hist_read(lane, 128, 1'b0, count);
+    $display("NOTE lane %0d %s reset check: bins 160 and 128 hold %0d and %0d records over %0d cycles", lane, kind,
+             zero_records, count, elapsed);
+    if (zero_records < elapsed / 4)
+      fail($sformatf("lane %0d: bin 160 holds %0d records, %0d cycles after its reset", lane, zero_records, elapsed));
+    if (skew && count < elapsed / 50)
+      fail($sformatf("lane %0d: bin 128 holds %0d records of samples 11 and 13, %0d cycles after its reset", lane,
+                     count, elapsed));
+    level_on[lane] = 1'b0;
+    vector_on[lane] = 1'b0;
   endtask
 
   // Save and restore of one lane's coefficient set

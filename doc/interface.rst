@@ -226,6 +226,16 @@ The top sends a reload as offsets (0-49), skews (100-149),
 the ``FFE_TAPS`` taps, ``h``, ``L``, index 255, and then all 50 gain trims,
 so every reload ends with the 50 trims reaching the AFE.
 
+The cycle in which ``status_reload`` rises after a lane reset, and with it
+the start of the reload and the cycle of every trim that the reload sends,
+is not specified. The core side of the buffer runs again once it sees both
+the lane's reset request fall and, three lane cycles later, the lane side's
+hold fall. Each reaches it through its own two-flop synchronizer, which may
+resolve a cycle early or late, so the same release can start the reload a
+core cycle earlier or later. A testbench must not expect a fixed cycle there.
+After a core reset the buffer runs again within the RAM initialization,
+before the top sends anything.
+
 Elastic buffers
 ===============
 
@@ -290,6 +300,19 @@ Reset               Effect
 The minimum length of each reset is 16 cycles of 941 ps (15.1 ns). It
 covers the reset synchronizer (3 cycles), the crossing into the other
 domain (3 cycles), one gated clock edge and the buffers' start handshake.
+
+``core_clk`` must run whenever ``core_rst_n`` is high. The synchronizers and
+the buffers' handshakes need its edges, so the block has no mode with a
+stopped core clock. A host that has to stop it (for example while its PLL
+relocks to lane 0) holds ``core_rst_n`` low for at least 16 core cycles
+before the stop and for at least 16 core cycles after the clock runs again.
+While it is stopped, the lane side of every buffer stays in reset, so every
+lane keeps ``pe`` at 0 and sends no trim, and after the reset the block
+starts as after any core reset. A stop without that reset is outside this specification. The lane
+side of each continuous buffer then fills, sees the overflow and stops
+writing, and when the clock runs again the core side reads up to two more
+words before it sees the overflow and restarts the buffers as for a slip.
+What ``dec_data`` and ``dec_valid`` show in those cycles is not specified.
 
 A reset pin acts through its synchronizer, so the outputs follow it a few
 cycles late. The figures are upper bounds, counted in edges of the clock

@@ -6,7 +6,7 @@
 #   make rxdsp_lane.views     the partition's abstract and timing views, from the routed lane
 #   make rxdsp.check          the placed level against its floorplan and scan settings
 #   make place, make gds      every level
-#   make signoff              every level from its sources to GDS, then sign-off and our checks
+#   make signoff              every level from its sources to GDS, sign-off, our checks and the release runs
 #   make handoff              GDS, LEF, Liberty, netlists, SPEF, SDC and pin order in build/handoff
 #   make pins                 pin order files for integration
 #
@@ -171,14 +171,20 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach stage,synth floorplan scan place picture cts route eco finish gds layout_picture,$(eval $(stage): $(foreach level,$(LEVELS),$(level).$(stage))))
 views: rxdsp_lane.views
 
-# sign-off: every level rebuilt to GDS, then one whole sign-off run at a time, lane first
-signoff: gds
-	signoff run signoff/rxdsp_lane.toml
-	signoff run signoff/rxdsp.toml
-	$(MAKE) signoff-scripts
+# Sign-off: every level rebuilt to GDS, one whole sign-off run at a time (lane first), the
+# project's own checks, then the release runs. Every step runs, and any miss fails the target.
+signoff: gds layout_picture
+	@status=0; \
+	signoff run signoff/rxdsp_lane.toml -j $(THREADS) || status=1; \
+	signoff run signoff/rxdsp.toml -j $(THREADS) || status=1; \
+	$(MAKE) -k signoff-scripts || status=1; \
+	signoff run signoff/rxdsp_lane.toml --release --out $(BUILD)/signoff/rxdsp_lane.release -j $(THREADS) || status=1; \
+	signoff run signoff/rxdsp.toml --release --out $(BUILD)/signoff/rxdsp.release -j $(THREADS) || status=1; \
+	exit $$status
 
-# the project's own checks of what the sign-off command does not measure
-SIGNOFF_SCRIPTS ?= $(foreach level,$(LEVELS),vt-share-$(level)) xcheck scan-shift afe-views
+# the project's own checks of what the sign-off command does not measure, and their bad inputs
+SIGNOFF_SCRIPTS ?= $(foreach level,$(LEVELS),vt-share-$(level) $(level).check) xcheck scan-shift afe-views check-bumps \
+  check-tests scan-shift-tests
 signoff-scripts: $(SIGNOFF_SCRIPTS)
 $(foreach level,$(LEVELS),vt-share-$(level)): vt-share-%: $(BUILD)/%/6_final.def
 	python3 scripts/check_vt_share.py $<

@@ -117,6 +117,16 @@ to the DFE. The counts run about 50% above the plan's because ASAP7 maps the
 adders and registers into more, smaller cells than the 0.15 um2 estimate
 assumed (0.144 um2 a cell on average here).
 
+The corrected planned size, with ``FFE_TAPS`` at 2, the smallest allowed, is
+about 37,500 cells a lane, 13,900 in the top's own logic and 164,000 in all.
+The first estimate (29,000 a lane and 12,000 at the top) was low for the
+reason above, since it assumed 0.15 um2 a cell. The sign-off's size check
+holds the synthesized cells, buffers and ties aside, to 1.5 times the planned figure of the limits, which is
+58,000 a lane and 24,000 at the top. Those figures are a ceiling at twice the
+first estimate, because synthesis settings alone move the count by about
+half, so the check bounds a runaway mapping rather than the design's size.
+Run ``signoff-lane-10`` counts 37,371 cells in the lane.
+
 Elastic buffers
 ===============
 

@@ -32,12 +32,12 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
 # The trims go to the same AFE on the same clock as the phase error, so they take its
-# budget, counted from the clock at the pin.
+# budget. No register of the top's own is on a lane clock, so the mean arrival there is
+# the pin's, and the budget counts from the pin as the phase error's does.
 [[timing.port]]
 name = "lane*_trim_*"
 modes = ["func"]
 output_ns = [0.0, 0.42]
-against = "pin"
 
 [[macro]]
 name = "rxdsp_lane"

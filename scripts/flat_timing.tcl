@@ -24,7 +24,13 @@ foreach {check side} {setup max hold min} {
 
 # The lane interfaces, timed from lane clock at the block's pins: the sample window at the
 # capture flops, and the margin of pe and the trims at the pins
-if {$mode eq "func"} {
+# A level without lane ports (a small bad input) says so in the report.
+set lane_ports [get_ports -quiet {sample* lane*_sample*}]
+if {$mode eq "func" && ![llength $lane_ports]} {
+  puts $report ""
+  puts $report "Lane interfaces from the pin clock: this netlist has no lane ports"
+}
+if {$mode eq "func" && [llength $lane_ports]} {
   if {$level eq $partition} {
     set interfaces [list sample [get_ports {sample* sample_odd}] {} output {} [get_ports {pe* trim_*}]]
   } else {

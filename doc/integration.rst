@@ -10,17 +10,83 @@ bits per ``core_clk`` cycle to the FEC, and is configured by packets from the
 management processor. Port and register behaviour is specified in
 ``interface.rst``, and the implementation in ``plan.rst``.
 
-The block's core is 551.99 x 165.51 um inside a 1.08 um margin, as the
-placed layout has it (the LEF is the reference). Its four lane partitions stand side by side along the south
-edge, with a strip of SRAMs and shared logic above them.
+Every figure on this page names the run that measured it, and each run has
+its record in ``runs/``. The lane partition is signed off in signoff-lane-10.
+The top's sign-off run on the same partition, signoff-top-7, passes every
+check but the gate-level simulation of one test (see Open items), so the
+top is not yet signed off. Flat timing across the hierarchy and the
+project's own checks on the same layouts are run checks-7.
+
+Outline
+=======
+
+The block is a rectangle of about 10:3. Its four lane partitions stand side
+by side along the south edge, and a strip of SRAMs and shared logic lies
+above them. Coordinates below are in um from the lower left corner of the
+die, so the south edge is y = 0.
+
+==============  ==================  ==================  ======  ==============
+Level           Die                 Core                Margin  Rows x sites
+==============  ==================  ==================  ======  ==============
+``rxdsp``       554.148 x 167.67    551.988 x 165.51    1.08    613 x 10,222
+``rxdsp_lane``  102.06 x 102.06     99.9 x 99.9         1.08    370 x 1,850
+==============  ==================  ==================  ======  ==============
+
+Rows are 0.27 um and sites 0.054 um. The sizes are those that sign-off
+measured (signoff-top-7, signoff-lane-10), and the LEF of each level is the
+reference.
+
+Partitions
+----------
+
+The four partitions are placed in orientation N, 5.40 um above the die's
+south edge, on a step of 114.048 um, which leaves channels of 11.988 um
+between them. Each partition stands under the pins of the lane whose clock
+it takes.
+
+=============  ====  =================  ===========
+Instance       Lane  Origin (x, y)      Orientation
+=============  ====  =================  ===========
+``u_lane0``    0     54.864, 5.400      N
+``u_lane1``    1     168.912, 5.400     N
+``u_lane2``    2     282.960, 5.400     N
+``u_lane3``    3     397.008, 5.400     N
+=============  ====  =================  ===========
+
+Every lane pin of the block lies straight below the partition pin that it
+feeds. For example, ``lane_clk`` is at x = 1.980 on the partition's south
+edge, so ``lane1_clk`` is at 168.912 + 1.980 = 170.892 on the block's.
+
+SRAMs
+-----
+
+The 12 SRAMs stand in the north strip with a 2 um halo, their tops near the
+top of the core. Each lane's deskew and histogram SRAMs sit above its
+partition, at its west end for lanes 0 and 1 and at its east end for lanes 2
+and 3, with their pins facing the lane's logic. The four LMS SRAMs sit two
+on each side of the middle channel.
+
+=============================================  ===================  ==========================================  =======  ============
+Instances, N = 0 to 3                          Macro                Origin x, N = 0 to 3                        y        Orientation
+=============================================  ===================  ==========================================  =======  ============
+``u_align.g_ram[N].u_ram.u_ram`` (deskew)      ``tpram_64x64``      54.864, 168.912, 374.220, 488.268           140.400  FN, FN, N, N
+``u_hist.g_bank[N].u_bank.u_ram.u_ram``        ``fakeram7_256x32``  69.664, 183.712, 361.860, 475.908           123.120  FN, FN, N, N
+``u_lms.g_ram[N].u_ram.u_ram``                 ``fakeram7_256x32``  256.606, 244.246, 288.966, 301.326          123.120  FN, FN, N, N
+=============================================  ===================  ==========================================  =======  ============
+
+``tpram_64x64`` is 10.80 x 25.92 um and ``fakeram7_256x32`` 8.36 x 42.00 um.
+Neither macro has a layout in the kit, so the block's GDS holds all 12 as
+black boxes. The chip team must merge real macros of the same outline and
+pins at these places.
 
 Pins
 ====
 
-Every wide bus is on the south edge, in the order that the AFE and FEC fix.
-Signal pins are on M5. The pin-order files in ``pins/``, written by the flow
-from the placed design, give every pin's layer and position and are the
-reference. The tables below give the order from west to east.
+Signal pins lie on the south and north edges only, all on M5, each 0.024 x
+0.240 um at the die boundary. The east and west edges have no pins. The
+pin-order files in ``pins/``, written by the floorplan, give every pin's
+layer and position and are the reference. The tables below give the order
+from west to east.
 
 =======  ======================================================================
 Edge     Pins, west to east
@@ -36,7 +102,8 @@ north    lane 0 group, lane 1 group, ``cfg_in_*``, ``cfg_out_*``,
 =======  ======================================================================
 
 The decision bits leave through the three channels between the partitions,
-so they sit at the channel mouths between the lane groups.
+so they sit at the channel mouths between the lane groups, and ``core_clk``
+enters at the mouth of the middle channel (x = 276.876).
 
 =====  ===========================================================================
 Edge   Lane N group, west to east
@@ -48,7 +115,32 @@ north  ``laneN_rst_n``, ``scan_in[16N]`` to ``[16N+15]``, ``scan_out[16N]`` to
        ``[16N+15]``
 =====  ===========================================================================
 
-A lane group on the south edge spans about 98 um with a pin every 0.56 um.
+A lane group on the south edge spans about 98 um over its partition, with a
+pin every 0.56 um on average. A lane group on the north edge takes 40 um
+centred over its partition, and the middle group lies between lanes 1 and 2.
+
+Routing layers
+==============
+
+===============  ========  ===========  =======================================================
+Level            Signals   Clock trees  Power
+===============  ========  ===========  =======================================================
+``rxdsp_lane``   M2 to M6  M4 to M6     M1 and M2 rails, M5 and M6 straps, supply pins on M6
+``rxdsp``        M2 to M7  M4 to M7     as the partition, with M7, M8 and M9 straps and supply
+                                        pins on M9
+===============  ========  ===========  =======================================================
+
+The partition's abstract blocks M1 to M6 over its whole outline, so over the
+partitions the top routes signals on M7 only. The top's M7 straps land on
+the partitions' M6 supply pins, and its M8 and M9 straps run over
+everything. Sign-off found no net above M6 in the partition
+(signoff-lane-10) and none above M7 in the top (signoff-top-7).
+
+M8 and M9 carry nothing but the block's own VDD and VSS straps. The block's
+LEF puts an obstruction over the whole outline on every layer that the block
+uses, M1 to M9, apart from its pins. No chip signal and no other supply may
+therefore cross the block, and the chip's supply meets it only on the M9
+straps at the bump sites given under Power.
 
 AFE interface
 =============
@@ -66,7 +158,7 @@ stable at the pin for at least the last 420 ps before each rising edge.
 
 Both windows are timed from ``laneN_clk`` at the block pin, by sign-off at
 each level and flat by ``make flat-timing``. On the layouts of release 1.0
-(run ``checks-7``, flat at SS and FF) the sample capture has at least 44.8 ps
+(run checks-7, flat at SS and FF) the sample capture has at least 44.8 ps
 of setup slack and 193.7 ps of hold slack, and ``pe`` and the trims at least
 77.0 ps of setup slack and 176.9 ps of hold slack. A gain trim is one cycle
 of ``laneN_trim_valid`` with its index and value.
@@ -93,98 +185,206 @@ trims that it has applied.
 Clocks
 ======
 
-================  ==========  ===============================================
-Clock             Frequency   What integration provides
-================  ==========  ===============================================
-``core_clk``      1.0625 GHz  the host transmit PLL, locked to lane 0
-``laneN_clk``     1.0625 GHz  the CDR word clock of lane N, forwarded with its
-                              samples
-``scan_clk``      100 MHz     shift clock, used only with ``scan_mode`` at 1
-================  ==========  ===============================================
+================  ==========  ================  ===========================================
+Clock             Frequency   Root of its tree  What integration provides
+================  ==========  ================  ===========================================
+``core_clk``      1.0625 GHz  block pin         the host transmit PLL, locked to lane 0
+``laneN_clk``     1.0625 GHz  partition pin     the CDR word clock of lane N, forwarded with
+                                                its samples
+``scan_clk``      100 MHz     block pin         the tester's shift clock
+================  ==========  ================  ===========================================
+
+The budgets of ``dec_*`` (470 ps) and ``cfg_*`` (520 ps each way) count from
+the mean arrival of ``core_clk`` at the block's registers, and sign-off holds
+every port register within 47 ps of that mean. The chip's clock tree must
+therefore bring ``core_clk`` to the FEC and to the management interface
+registers at the block's mean arrival, measured from the block pin:
+
+==================================================  ========  ========  ========  ==============
+``core_clk`` from the block pin                     SS        TT        FF        Run
+==================================================  ========  ========  ========  ==============
+mean arrival at the block's registers               426 ps    317 ps    256 ps    signoff-top-7
+latest register, flat (limit 600 ps)                476 ps              285 ps    checks-7
+skew, flat across the hierarchy (limit 100 ps)      38.3 ps             26.8 ps   checks-7
+==================================================  ========  ========  ========  ==============
 
 The lane clocks are mesochronous with ``core_clk``. They have the same
 frequency but a wandering phase, so the block treats them as asynchronous to
-the core and to each other. Each lane's elastic buffers take at least 4 words (3.8 ns)
-of wander either way from their start, or from the last ``RECENTER``, and the
-deskew takes 55 ns of skew between lanes. ``core_clk`` must be locked to lane
-0 so that the long-term frequencies match. Software should write ``RECENTER``
-once the CDRs have locked.
+the core and to each other. Each lane's elastic buffers take at least 4 words
+(3.8 ns) of wander either way from their start, or from the last
+``RECENTER``, and the deskew takes 55 ns of skew between lanes. ``core_clk``
+must be locked to lane 0 so that the long-term frequencies match. Software
+should write ``RECENTER`` once the CDRs have locked.
 
-``core_clk`` has 600 ps of insertion from the block pin to the block's
-registers. The budgets of ``dec_*`` (470 ps) and ``cfg_*`` (520 ps) count from
-that arrival, so the chip's clock tree must bring ``core_clk`` to the FEC and
-to the management interface registers at the same time as to the block's
-registers. The lane clock budgets, in contrast, hold against the clock at the
-pin as the AFE sees it, as described above.
+Nothing needs to be balanced against a lane clock. Its interfaces count from
+the clock at the block pin, as the AFE sees it, and the top passes it to the
+partition pin straight above on a bare wire of 2.0 to 2.8 ps at SS
+(checks-7). Inside the partition the tree reaches its latest register
+286 ps after the partition pin at SS, with 42.3 ps of skew (checks-7,
+flat, limits 350 and 80 ps).
+
+``scan_clk`` is used only in the shift mode, in which a mux at the root of
+every tree selects it. In that mode every port is budgeted 0 to 3 ns each
+way from the mean arrival of ``scan_clk`` at the block's registers, 632 ps
+at SS (signoff-top-7).
+
+Every input is timed as driven by a ``BUFx4_ASAP7_75t_R`` and every output as
+loaded with 4 fF, in both modes.
 
 Resets
 ======
 
-``core_rst_n`` and ``laneN_rst_n`` are asynchronous and active low. Each must
-be held low for at least 16 cycles of 941 ps (15.1 ns), and any order of
-assertion and release is allowed. The clocks that a reset clears must run
-while it is held. A lane reset needs ``laneN_clk`` and ``core_clk``, and a
-core reset needs ``core_clk`` and all four lane clocks, because it also
-clears the lane side of every elastic buffer. A lane whose clock is not
-running (its CDR has not locked, for example) must therefore be kept in lane
-reset until 16 cycles after its clock has started. After a core reset,
-``cfg_in_ready`` stays low for the 256 cycles in which the RAMs are
-initialized, and every lane is then reloaded with its coefficients.
+``core_rst_n`` and ``laneN_rst_n`` are asynchronous and active low, and any
+order of assertion and release is allowed. Each is synchronized in its
+own clock domain by three flops without a reset pin, because the kit's
+scan flops have none. Assertion as well as release therefore takes effect
+only on clock edges, and the clocks that a reset clears must run while it is
+held.
+
+===============  =============  ===================  =====================================
+Reset            Counted by     Minimum low          Clocks that must run while it is low
+===============  =============  ===================  =====================================
+``laneN_rst_n``  ``laneN_clk``  16 cycles (15.1 ns)  ``laneN_clk`` and ``core_clk``
+``core_rst_n``   ``core_clk``   16 cycles (15.1 ns)  ``core_clk`` and all four lane clocks
+===============  =============  ===================  =====================================
+
+The 16 cycles cover the synchronizer (3 cycles), the crossing of the reset
+into the other side of every elastic buffer (3 cycles), one edge of a gated
+clock, whose gate opens during reset, and the buffers' start handshake. A
+lane reset also clears the core side of that lane's buffers, and a core
+reset the lane side of every buffer, which is why both kinds of clock must
+run. A lane whose clock is not running (its CDR has not locked, for example)
+must be kept in reset until 16 cycles after its clock has started.
+
+``core_clk`` must run whenever ``core_rst_n`` is high. A host that has to
+stop it, while its PLL relocks to lane 0 for example, holds ``core_rst_n``
+low for at least 16 core cycles before the stop and for at least 16 core
+cycles after the clock runs again. After a core reset ``cfg_in_ready`` stays
+low while the RAMs are initialized, 256 to 270 core cycles, and every lane
+is then reloaded with its coefficients, with ``laneN_pe`` at 0 until its
+reload ends.
+
+The reset pins have no port budget. Each is bounded to 700 ps from the block
+pin to its first synchronizer flop.
 
 Power
 =====
 
-The block has one supply pair, ``VDD`` and ``VSS``, with straps on M8 and M9.
-Its static IR drop share of 2.5% at the top assumes bumps every 40 um on M9
-over the whole block, each modelled as a pad-sized source. This bump map is an
-assumption and integration is to confirm it. A first estimate of the block's
-power is 72 to 144 mW, including 28 mW for the 12 SRAMs, and the first power
-run on the workload replaces it.
+The block has one supply pair, ``VDD`` and ``VSS``, at a nominal 0.7 V. The
+table gives the width and the pitch of one net's straps in um.
 
-Views
-=====
+======  ====================================  ==========================================
+Layer   Top                                   Lane partition
+======  ====================================  ==========================================
+M1, M2  rails on every row                    rails on every row
+M5      0.120 wide, 2.16 pitch                the same
+M6      0.288 wide, 4.32 pitch                the same, and the supply pins
+M7      0.544 wide, 10.8 pitch, landing on
+        the partitions' M6 pins
+M8      1.6 wide, 40 pitch through the bump
+        rows, and a second row of each net
+        10 um south of each bump row, which
+        feeds the north strip
+M9      1.6 wide, 40 pitch, the supply pins
+======  ====================================  ==========================================
 
-The Makefile builds every view from a clean checkout.
+VDD and VSS straps alternate on every layer, and on M9 the two nets stand
+20 um apart. The SRAMs' supply pins on M4 meet the top's M5 straps.
 
-=====================  =============================================================
-View                   Content
-=====================  =============================================================
-GDS                    the block's layout. The 12 SRAM instances are black boxes with
-                       no layout, because neither macro has a layout in the kit
-LEF                    outline, pins, routing obstructions and supply pins
-Liberty                timing model of the block at the SS and FF corners
-netlist                Verilog netlist of the block and its partitions
-SPEF                   parasitics of each level at each corner
-SDC                    constraints for the modes ``func`` and ``shift``
-pin-order files        ``pins/``, each pin's edge, layer and position
-AFE black-box views    ``views/afe/``, the AFE slice as the block assumes it
-=====================  =============================================================
+The 3% static drop that each rail is allowed is shared between the levels,
+because their drops add: 0.5% (3.5 mV) in a partition and 2.5% (17.5 mV) at
+the top. The top's figure assumes a bump on every crossing of a net's M8 and
+M9 straps, every 40 um on each net, with VDD and VSS offset by 20 um in both
+directions:
 
-Both SRAM types (``tpram_64x64`` and ``fakeram7_256x32``) have typical timing
-views only, so every timing and power figure that rests on them is an
-estimate. The chip team must merge real macros of the same outline and pins,
-and time the block again with their views.
+======  ======================================  ======================================  =====
+Net     Columns x (14)                          Rows y (4)                              Sites
+======  ======================================  ======================================  =====
+VDD     31.08 + 40i, i = 0 to 13                31.08, 71.08, 111.08, 151.08            56
+VSS     11.08 + 40i, i = 0 to 13                11.08, 51.08, 91.08, 131.08             56
+======  ======================================  ======================================  =====
+
+Each bump is modelled as an ideal source at five points 4 um apart along the
+M9 strap, the width of a 16 um pad. The floorplan writes these points to
+``signoff/rxdsp.bumps.toml``. This bump map is an assumption, and
+integration is to confirm it or give the real one, since a sparser map
+raises the top's drop directly.
+
+No SRAM has a power view, so the power and IR runs count each SRAM with
+the figure that the block's limits give it under ``[power] macro_mw``: 3 mW
+for each ``tpram_64x64`` and 2 mW for each ``fakeram7_256x32``, 28 mW for
+the 12.
+
+=============================  ======  ======================  ===============
+Figure                         Limit   Measured                Run
+=============================  ======  ======================  ===============
+power of the block, workload           185.3 mW                signoff-top-7
+power of one partition                 27.1 mW                 signoff-lane-10
+static drop, top               2.5%    VDD 2.49%, VSS 2.14%    signoff-top-7
+static drop, partition         0.5%    VDD 0.14%, VSS 0.17%    signoff-lane-10
+=============================  ======  ======================  ===============
+
+Power is measured at the typical corner on the 40,000-cycle workload, with the
+activity of a simulation without cell delays, so glitch power is left out.
+
+Estimates
+---------
+
+Both SRAM types have typical timing views only, and the SRAM power is the
+assumed figure above. The following figures rest on them and are therefore
+estimates:
+
+* the top's power and both of its IR drops,
+* the setup and hold slack of every path to or from an SRAM, at every
+  corner, at the top and flat. The constraints derate the SRAMs' cells by 10%
+  either way in place of the missing corners.
+
+The top's sign-off also times each partition by its Liberty views only.
+Flat timing (checks-7) times the same paths through the partitions' routed
+netlists and parasitics, and passes at SS and FF in both modes. The chip
+team must time the block again with the real SRAM views, and run the IR drop
+with their power.
 
 Scan
 ====
 
-The block has 72 scan chains of at most 1,000 flops each.
+The block has 72 scan chains, brought out on ``scan_in[71:0]`` and
+``scan_out[71:0]``.
 
-=============  ============================  ==============================
-Chains         Ports                         Flops of
-=============  ============================  ==============================
-16N to 16N+15  ``scan_in[16N+15:16N]``,      lane partition N
-               ``scan_out[16N+15:16N]``
-64 to 71       ``scan_in[71:64]``,           the top
+=============  ==========================  ==============================================
+Chains         Ports                       Flops
+=============  ==========================  ==============================================
+16N to 16N+15  ``scan_in[16N+15:16N]``,    lane partition N: chain 16N+1 on its core tree
+               ``scan_out[16N+15:16N]``    (328 flops), the other 15 on its lane tree (468
+                                           or 469 flops)
+64 to 71       ``scan_in[71:64]``,         the top, on the core tree (407 or 408 flops)
                ``scan_out[71:64]``
-=============  ============================  ==============================
+=============  ==========================  ==============================================
 
-Chains are shifted with ``scan_mode`` and ``scan_en`` at 1 and ``scan_clk`` at
-up to 100 MHz. In that mode a clock mux at the root of every tree selects
-``scan_clk``. The scan flops have an inverting output only, so a chain inverts
-its data when it holds an odd number of flops. In functional operation ``scan_mode`` and
-``scan_en`` must be 0. Only the shift mode is timed, so capture with
-``scan_en`` at 0 is not signed off.
+The chain lengths are those of the layouts of signoff-lane-10 and
+signoff-top-7. ``scan_mode`` and ``scan_en`` set the mode:
+
+=========  =============  ===========  ==========================================================
+Mode       ``scan_mode``  ``scan_en``  Clocks
+=========  =============  ===========  ==========================================================
+``func``   0              0            ``core_clk`` and the lane clocks, ``scan_clk`` held low
+``shift``  1              1            ``scan_clk`` at up to 100 MHz, the other clocks held low
+=========  =============  ===========  ==========================================================
+
+Both modes are timed for setup and hold at SS and FF. ``scan_mode`` drives the clock mux at the root of every tree (the top's core
+tree, and each partition's lane and core trees), which selects ``scan_clk``
+when it is 1. The partitions' ``scan_clk`` pins hang on the top's core tree
+behind its mux, so the partitions shift in step with the top. ``scan_en``
+makes every scan flop take its scan input and opens every clock gate. The
+longest chain holds 469 flops, so a load takes 469 shifts, 4.69 us at
+100 MHz.
+
+The scan flops have an inverting output only, so a chain inverts its data
+when it holds an odd number of flops. Each chain on a lane tree starts with
+its falling-edge flops, so every shift moves each bit exactly one place. ``make
+scan-shift`` flushed every chain of both routed levels without an error
+(checks-7). Capture, with ``scan_mode`` at 1 and ``scan_en`` at 0, is not a
+timed mode and is not signed off.
 
 Hand-off views
 ==============
@@ -242,3 +442,50 @@ largest difference at one port is about 1 ps.
 ``tests/cases/handoff``. It must pass that block's good views and fail three
 bad ones: a view written from the netlist before its last change, a view of
 the wrong corner and a LEF view that lacks a pin.
+
+Open items
+==========
+
+The lane partition is signed off, and the top's layout passes every
+layout, timing and power check of its sign-off. The items below remain, and
+each is for us to close or for the chip team to settle or accept as it
+stands.
+
+* signoff-top-7 gives SIGNOFF FAIL on the gate-level simulation alone. The
+  ``lane_reset`` test fails from seed 2 on both the synthesized and the
+  final netlist (lane 3 counts 200 trims after 3,000 cycles against the 201
+  that the bench expects), while the same test passes on the RTL. Every
+  other check of the run passes.
+* The top's VDD drop is 2.49% (17.4 mV) against its share of 2.5%, in the
+  middle of lane 2 (signoff-top-7), where the partition's own power comes on
+  top of the top's grid. With the partition's 0.14% (signoff-lane-10) the
+  block takes 2.63% of the 3% on VDD. The figure rests on the assumed bump
+  map and on the assumed SRAM power, so a sparser map, more SRAM power or
+  any change of the top's grid must be judged against it.
+* The bump map is our assumption and must be confirmed or replaced by the
+  real one (see Power).
+* Both SRAM types have typical timing views only, no power view and no
+  layout. The figures listed under Estimates rest on them, and the GDS holds
+  the SRAMs as black boxes.
+* Sign-off runs the DRC deck on a sample of windows, 36 of the lane's 121
+  (signoff-lane-10) and 191 of the top's 952 (signoff-top-7), and does not
+  judge the markers in the rules that stock blocks of the kit also break
+  (159,848 at the top). The chip's own DRC must cover the whole block.
+* The kit has no LVS deck and no antenna rules. LVS traced the layout's metal
+  and vias to the cells' pins without extracting devices, and antennas were
+  not checked.
+* Scan capture, with ``scan_mode`` at 1 and ``scan_en`` at 0, is not timed.
+* Two control mutants of the top (96 and 109, signoff-top-7) and one of the
+  lane (109, signoff-lane-10) survive the bench. Their analysis is in the
+  records of those runs.
+* The adapt run's skew check passes seeds 1 to 40, but the spread of its
+  fitted slope (86.5% mean and 10.7 standard deviation against a bar of 50%)
+  leaves about one failing draw in 1,500. Its gain check bottoms out at 0.78
+  against 0.7.
+* Under the four-state simulator, ``+seed`` does not change the impairment
+  draw, while the sign-off's simulator does.
+* Saturation of a histogram count at 2^32 samples is out of reach in
+  simulation and is not covered.
+* Continuous integration last ran in a fresh clone on commit ``ea88069``
+  (ci-1), where every step passed, and has not been run again on a later
+  commit.

@@ -577,8 +577,10 @@ same bin                                      a sample in flight at the clear co
 Marker search and a write to a marker         The search restarts with the new value two
 register                                      words later, or about 22 words later after a
                                               write to ``MARKER_PERIOD``.
-Coefficient reload and a coefficient write    The write goes into the accumulator and its
-to a lane that is reloading or held in reset  value is sent after the reload.
+Coefficient reload and a coefficient write    The write goes into the accumulator, so the
+to a lane that is reloading or held in reset  reload's trims carry its value. It may be
+                                              sent once more after the reload, depending on
+                                              the cycle in which the reload starts.
 ============================================  =============================================
 
 Histograms

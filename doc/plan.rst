@@ -538,8 +538,8 @@ clock, pin to pin      2.0 to 2.8      1.0 to 1.4
 sample data            14.3 to 31.2    8.4 to 14.1
 ``pe`` data            26.4 to 30.7    14.0 to 16.3
 trim data              19.1 to 33.8    10.5 to 17.8
-sample input, longest                                  409.1       420
-sample input, shortest                                 7.1         0
+sample in, longest                                     409.1       420
+sample in, shortest                                    7.1         0
 outputs, longest                                       456.5       470
 outputs, shortest                                      11.5        0
 =====================  ==============  ==============  ==========  ==========

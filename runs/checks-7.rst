@@ -1,5 +1,5 @@
 checks-7: the project's checks on the layouts rebuilt with pin-referred lane budgets
-===================================================================================
+====================================================================================
 
 ``make -k signoff-scripts`` (``CHECK_THREADS=4``) on commit ``88d0463``, on
 the layouts rebuilt from synthesis on ``2c11e14`` (those of signoff-lane-10

@@ -1,5 +1,5 @@
 checks-3: clock check filtered by each register's own clock
-==========================================================
+===========================================================
 
 ``all_registers -clock core_clk`` also returns the lanes' ``lane_clk``
 registers, which lie behind the partitions' clock muxes, so the clock check of
@@ -19,10 +19,10 @@ The 4,569 ``core_clk`` sinks are the top's 3,257 registers and 328 in each
 partition. The other lanes match lane 0 within 0.5 ps. ``make check-tests``
 still fails the check on its bad input (1,352 ps of skew on four registers).
 
-=================  ==================  ==================
-Figure             checks-2            checks-3
-=================  ==================  ==================
-core_clk sinks     32,673              4,569
-core_clk skew, SS  229 ps (miss)       41.8 ps
-core_clk insertion 475.5 ps            475.5 ps
-=================  ==================  ==================
+==================  ==================  ==================
+Figure              checks-2            checks-3
+==================  ==================  ==================
+core_clk sinks      32,673              4,569
+core_clk skew, SS   229 ps (miss)       41.8 ps
+core_clk insertion  475.5 ps            475.5 ps
+==================  ==================  ==================

@@ -1,5 +1,5 @@
 checks-4: Gray buses with the shared clock path's pessimism removed
-==================================================================
+===================================================================
 
 The Gray check of checks-2 took each bus's spread as the latest late arrival
 of any bit less the earliest early arrival of any other, both from the clock's

@@ -12,15 +12,15 @@ derived again.
 Results
 -------
 
-=================================  ===============  ===============
-Figure                             38,898 cells     37,617 cells
-=================================  ===============  ===============
-setup WNS at SS, ideal clocks      -18.6 ps         -5.5 ps
-setup TNS                          -24.2 ps         -5.5 ps
-hold, worst slack                  +25.0 ps         +25.5 ps
-cell area after repair             6,717 um2 (67%)  6,575 um2 (66%)
-crowded die area (router estimate) 72%              67%
-=================================  ===============  ===============
+==================================  ===============  ===============
+Figure                              38,898 cells     37,617 cells
+==================================  ===============  ===============
+setup WNS at SS, ideal clocks       -18.6 ps         -5.5 ps
+setup TNS                           -24.2 ps         -5.5 ps
+hold, worst slack                   +25.0 ps         +25.5 ps
+cell area after repair              6,717 um2 (67%)  6,575 um2 (66%)
+crowded die area (router estimate)  72%              67%
+==================================  ===============  ===============
 
 The worst path of the first netlist was the record buffer's write decode, a
 fan-out of 21 from the Gray write pointer to the storage enables. After the

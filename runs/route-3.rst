@@ -1,5 +1,5 @@
 route-3: both levels with the sample capture budgeted across the hierarchy
-=========================================================================
+==========================================================================
 
 checks-2 showed the falling-edge sample capture at -81 ps of flat setup at SS
 on all 604 capture flops, where each level alone passed. The path from a top

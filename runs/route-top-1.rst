@@ -69,8 +69,8 @@ in the functional mode; the top's functional SDC needs the same line.
 =========================  ==============  ==============  ==============
 Figure                     round 1         round 2         round 3
 =========================  ==============  ==============  ==============
-global route overflow      27,213 edges    0              0
-router violations          stopped         0              0
+global route overflow      27,213 edges    0               0
+router violations          stopped         0               0
 setup WNS (flow)           not reached     +19.2 ps        +3.4 ps
 hold WNS (flow)            not reached     +8.9 ps         +9.7 ps
 ECO                        none            28 ends, clean  9 nets, clean

@@ -1,5 +1,5 @@
 signoff-lane-10: the lane rebuilt on pin-referred lane budgets, SIGNOFF PASS
-===========================================================================
+============================================================================
 
 The whole run of ``rxdsp_lane`` (``signoff run signoff/rxdsp_lane.toml -j
 8``, 24 minutes) on the renewed lock, after a rebuild from synthesis on commit

@@ -1,5 +1,5 @@
 signoff-lane-2: the lane's failing sign-off items after their fixes
-==================================================================
+===================================================================
 
 A partial run on the layout of signoff-lane-1 (``--only
 bench,crossings,sdc,power,ir``), after three changes of commit ``db1284e``:
@@ -24,13 +24,13 @@ bench,crossings,sdc,power,ir``), after three changes of commit ``db1284e``:
     figures: bench_decision_bits_per_cycle=200 bench_workload_cycles=40000
       bench_lane_skew_ns=55 bench_slips=0 bench_pe_latency_cycles=12 power_mw=27.08
 
-================  ===================  ==================
-Check             signoff-lane-1       signoff-lane-2
-================  ===================  ==================
-bench             fail (scan_clk)      pass
-crossings         fail (15 chain ends) pass
-power             fail (period)        27.08 mW
-ir                not run              pass
-================  ===================  ==================
+================  ====================  ==================
+Check             signoff-lane-1        signoff-lane-2
+================  ====================  ==================
+bench             fail (scan_clk)       pass
+crossings         fail (15 chain ends)  pass
+power             fail (period)         27.08 mW
+ir                not run               pass
+================  ====================  ==================
 
 Mutants (63.3%) and the record were outside this run.

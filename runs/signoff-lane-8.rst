@@ -1,5 +1,5 @@
 signoff-lane-8: the lane with the frozen RTL and the final bench, SIGNOFF PASS
-=============================================================================
+==============================================================================
 
 The whole run of ``rxdsp_lane`` (``signoff run signoff/rxdsp_lane.toml -j
 8``, 16 minutes) on commit ``33deb1c``: the layout of signoff-lane-7, the RTL

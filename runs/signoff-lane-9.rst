@@ -1,5 +1,5 @@
 signoff-lane-9: the lane with the scan-mode check in the bench, SIGNOFF PASS
-===========================================================================
+============================================================================
 
 The whole run of ``rxdsp_lane`` (``signoff run signoff/rxdsp_lane.toml -j
 8``, 19 minutes) on commit ``a41ea3e``: the layout of signoff-lane-8, and the

@@ -16,18 +16,18 @@ passes but ``levels``::
     FAIL  levels       rxdsp_lane: build/signoff/rxdsp_lane/report.json says FAIL
     figures: ... power_mw=77.251 setup_slack_ns=0.023113 hold_slack_ns=0.010608
 
-============================  ==================  ==================
-Figure                        signoff-top-1       signoff-top-2
-============================  ==================  ==================
-setup slack                   +13.6 ps            +23.1 ps
-hold slack                    +6.7 ps             +10.6 ps
-worst drop (VSS)              2.09 %              2.04 %
-mutants caught                83.3 %              93.3 %
-failing checks                design, gatesim,    levels
+============================  ===================  ==================
+Figure                        signoff-top-1        signoff-top-2
+============================  ===================  ==================
+setup slack                   +13.6 ps             +23.1 ps
+hold slack                    +6.7 ps              +10.6 ps
+worst drop (VSS)              2.09 %               2.04 %
+mutants caught                83.3 %               93.3 %
+failing checks                design, gatesim,     levels
                               power, ir,
                               crossings, mutants,
                               levels, record
-============================  ==================  ==================
+============================  ===================  ==================
 
 ``levels`` waits on a whole lane run that passes on this GDS and RTL. The
 lane's last whole run (signoff-lane-1) failed on items that the partial runs

@@ -1,5 +1,5 @@
 signoff-top-4: whole sign-off of the top, SIGNOFF PASS
-=====================================================
+======================================================
 
 The whole run of ``rxdsp`` (``signoff run signoff/rxdsp.toml -j 8``, 28
 minutes) on commit ``fb162fc``, with the layout of signoff-top-2 and the

@@ -12,18 +12,18 @@ reworked adapt check, the RTL frozen. Every check passes::
     N/A   record       18 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS rxdsp: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-=====================  ==================  ==================
-Figure                 signoff-top-4       signoff-top-5
-=====================  ==================  ==================
-setup slack            +23.1 ps            +36.7 ps
-hold slack             +10.6 ps            +8.9 ps
-power                  185.57 mW           185.29 mW
-wire length            264,480 um          264,650 um
-cell area (own)        3,039 um2           2,991 um2
-IR drop, VDD / VSS     not kept            2.486% / 2.139%
-mutants, all / control 93.3% / 80%         93.3% / 80%
-coverage, lines        99.5%               99.5%
-=====================  ==================  ==================
+======================  ==================  ==================
+Figure                  signoff-top-4       signoff-top-5
+======================  ==================  ==================
+setup slack             +23.1 ps            +36.7 ps
+hold slack              +10.6 ps            +8.9 ps
+power                   185.57 mW           185.29 mW
+wire length             264,480 um          264,650 um
+cell area (own)         3,039 um2           2,991 um2
+IR drop, VDD / VSS      not kept            2.486% / 2.139%
+mutants, all / control  93.3% / 80%         93.3% / 80%
+coverage, lines         99.5%               99.5%
+======================  ==================  ==================
 
 The IR drop of VDD stands 0.014 points under its 2.5% limit, at the middle
 of lane 2, where the partitions' own 27 mW each come on top of the top's

@@ -1,5 +1,5 @@
 signoff-top-6: the top with the final bench, SIGNOFF PASS judged against the record
-==================================================================================
+===================================================================================
 
 The whole run of ``rxdsp`` (``signoff run signoff/rxdsp.toml -j 8``, 34
 minutes) on commit ``838be1e``: the layout of signoff-top-5 on the lane of

@@ -94,10 +94,10 @@ buffers on the overflow before it comes round. Only a core clock that stops,
 or runs below about a third of the lane rate, lets the lane see the true read
 pointer and overwrite the oldest unread word, which the core then reads first.
 
-The requirements give ``core_clk`` as the host transmit PLL locked to lane 0,
-the main clock, and neither they nor the architecture or its review allow it
-to stop. So there is no bench run with a stopped core clock. The interface now
-says what a stop does: ``core_clk`` must run while ``core_rst_n`` is high, a
+``core_clk`` comes from the host transmit PLL locked to lane 0 and is the
+main clock, and neither the plan nor its design review allows it to stop.
+So there is no bench run with a stopped core clock. The interface now says
+what a stop does: ``core_clk`` must run while ``core_rst_n`` is high, a
 host that has to stop it (for example while its PLL relocks) holds the core
 reset for 16 cycles before the stop and 16 after, which keeps the lane side
 of every buffer in reset so that nothing is written, and without that reset

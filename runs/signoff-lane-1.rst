@@ -33,7 +33,7 @@ crossings: qualified            15 chain ends                     Scan chains en
                                                                   ``core_clk`` in the functional mode.
 crossings: static entries       match nothing                     The entries for ``scan_in*`` and ``sample*``
                                                                   find no crossing that earlier entries left.
-mutants                         63.3 % caught (85 % asked)        Bench strength, 11 survivors.
+mutants                         63.3 % caught (85 % required)     Bench strength, 11 survivors.
 record                          no row                            ``runs/signoff.csv`` has no row for the lane.
 ==============================  ================================  =================================================
 

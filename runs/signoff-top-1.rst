@@ -35,7 +35,7 @@ crossings: reset/core_rst_n     8 partition pins                  The reset entr
                                                                   reset pins, which are no flip-flops.
 crossings: static entry         matches nothing                   ``cfg_*`` inputs in the shift-mode entry are
                                                                   taken by an earlier entry.
-mutants                         83.3 % caught (85 % asked)        Bench strength, 5 survivors in the function.
+mutants                         83.3 % caught (85 % required)     Bench strength, 5 survivors in the function.
 levels: rxdsp_lane              lane run FAIL                     The lane's own run failed (signoff-lane-1), and
                                                                   ``rtl/top/rxdsp_lms.sv`` changed since.
 record                          no row                            ``runs/signoff.csv`` has no row for the top.

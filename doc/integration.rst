@@ -451,11 +451,16 @@ layout, timing and power check of its sign-off. The items below remain, and
 each is for us to close or for the chip team to settle or accept as it
 stands.
 
-* signoff-top-7 gives SIGNOFF FAIL on the gate-level simulation alone. The
-  ``lane_reset`` test fails from seed 2 on both the synthesized and the
-  final netlist (lane 3 counts 200 trims after 3,000 cycles against the 201
-  that the bench expects), while the same test passes on the RTL. Every
-  other check of the run passes.
+* signoff-top-7 gives SIGNOFF FAIL on the gate-level simulation alone. In
+  the ``lane_reset`` test from seed 2, lane 3 counted 200 trims after 3,000
+  cycles against the 201 that the bench expected, on the RTL as on both
+  netlists, while the AFE's trims still equalled the accumulators. A gain
+  written to a lane held in reset is sent once more after the reload only
+  when the write reaches the lane after the reload has begun, and the
+  reload's start cycle is left free by the interface. The bench now accepts
+  either count, and with it ``--only bench,gatesim`` passes seeds 1 to 3
+  and the all-ones initial state (signoff-top-7). The whole run of the top
+  has not been repeated with that bench.
 * The top's VDD drop is 2.49% (17.4 mV) against its share of 2.5%, in the
   middle of lane 2 (signoff-top-7), where the partition's own power comes on
   top of the top's grid. With the partition's 0.14% (signoff-lane-10) the

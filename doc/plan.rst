@@ -49,9 +49,9 @@ Stage    Work
 1        the same word registered on the rising edge
 2        offset subtraction (one of 50 offsets, chosen by ``sample_odd``) and
          neighbour differences
-3        the word waits for the next one, whose first samples both the skew
-         filter and the FFE need
-4        skew correction of the 25 samples and of the next word's first sample
+3        skew correction of samples 0 to 23, while the last sample waits for
+         the next word's first, which its difference needs
+4        skew correction of sample 24 and of the next word's first sample
 5        FFE products, ``FFE_TAPS`` taps
 6        FFE sum and speculative slicing against the 12 thresholds
 7, 8     prefix composition of the 25 symbol maps, in 5 levels
@@ -62,8 +62,8 @@ Stage    Work
 =======  ===========================================================================
 
 Stage n ends at lane clock edge n after the AFE launched the word. A word
-launched at edge 0 therefore gives its ``pe`` at edge 12,
-against the limit of 14 cycles. The two spare cycles are kept for long paths
+launched at edge 0 therefore gives its ``pe`` at edge 12, against the limit
+of 14 cycles. The two spare cycles are kept for long paths
 found at placement. The phase detector works on the skew-corrected samples of
 stage 4, which travel beside the equalizer for five stages (about 1,300 flops
 per lane) to meet their decisions at stage 10.

@@ -424,30 +424,30 @@ progress. Save and restore take up to 1,000 cycles.
 Registers
 =========
 
-=======  ================  ====  ==========  ======================================
-Address  Name              Type  Reset       Bits
-=======  ================  ====  ==========  ======================================
-0x000    ``ID``            RO    0x52580001
-0x001    ``CONTROL``       RW    0           0 adapt enable, 1 histogram enable,
-                                             2 alignment enable
-0x002    ``MU``            RW    0x88888     step exponents: 3:0 offsets, 7:4 gains,
-                                             11:8 skews, 15:12 taps, 19:16 DFE tap
-0x003    ``ADAPT_MASK``    RW    0x1F        0 offsets, 1 gains, 2 skews, 3 taps,
-                                             4 DFE tap
-0x004    ``MARKER_LO``     RW    0           marker symbols 0-15 (bits 31:0)
-0x005    ``MARKER_HI``     RW    0           marker symbols 16-24 (bits 17:0)
-0x006    ``MASK_LO``       RW    0           marker mask, 1 compares the bit
-0x007    ``MASK_HI``       RW    0
-0x008    ``MARKER_PERIOD`` RW    3200        marker period in symbols, 19:0
-0x009    ``RECENTER``      WO    -           3:0 restart lane N's continuous buffers
-0x00A    ``STATUS``        RO    -           3:0 lane locked, 4 aligned,
-                                             11:8 lane waits for reload,
-                                             15:12 lane buffers running
-0x010    ``SLIPS0``        RO    0           slips of lane 0, 16 bits, saturating
-0x011    ``SLIPS1``        RO    0
-0x012    ``SLIPS2``        RO    0
-0x013    ``SLIPS3``        RO    0
-=======  ================  ====  ==========  ======================================
+=======  =================  ====  ==========  ======================================
+Address  Name               Type  Reset       Bits
+=======  =================  ====  ==========  ======================================
+0x000    ``ID``             RO    0x52580001
+0x001    ``CONTROL``        RW    0           0 adapt enable, 1 histogram enable,
+                                              2 alignment enable
+0x002    ``MU``             RW    0x88888     step exponents: 3:0 offsets, 7:4 gains,
+                                              11:8 skews, 15:12 taps, 19:16 DFE tap
+0x003    ``ADAPT_MASK``     RW    0x1F        0 offsets, 1 gains, 2 skews, 3 taps,
+                                              4 DFE tap
+0x004    ``MARKER_LO``      RW    0           marker symbols 0-15 (bits 31:0)
+0x005    ``MARKER_HI``      RW    0           marker symbols 16-24 (bits 17:0)
+0x006    ``MASK_LO``        RW    0           marker mask, 1 compares the bit
+0x007    ``MASK_HI``        RW    0
+0x008    ``MARKER_PERIOD``  RW    3200        marker period in symbols, 19:0
+0x009    ``RECENTER``       WO    -           3:0 restart lane N's continuous buffers
+0x00A    ``STATUS``         RO    -           3:0 lane locked, 4 aligned,
+                                              11:8 lane waits for reload,
+                                              15:12 lane buffers running
+0x010    ``SLIPS0``         RO    0           slips of lane 0, 16 bits, saturating
+0x011    ``SLIPS1``         RO    0
+0x012    ``SLIPS2``         RO    0
+0x013    ``SLIPS3``         RO    0
+=======  =================  ====  ==========  ======================================
 
 Writing ``ID``, ``STATUS`` or a ``SLIPS`` register returns status 0 and
 changes nothing, and reading ``RECENTER`` returns status 0 with data 0. Bits

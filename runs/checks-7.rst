@@ -29,7 +29,15 @@ lane alone, SS         +20.1       +172.2      +43.2            +291.9
 lane alone, FF         +19.5       +277.6      +226.4           +165.1
 block flat, SS         +44.8       +193.7      +77.0            +316.0
 block flat, FF         +50.6       +288.3      +261.9           +176.9
+top on lane views, SS  +44.7       +193.7      +76.9            +315.7
+top on lane views, FF  +50.6       +288.3      +261.8           +176.8
 =====================  ==========  ==========  ===============  ===============
+
+The rows of the top on the partition's views come from one session a corner
+that loads the routed top as ``scripts/lane_budgets.tcl`` does and takes the
+worst slack of ``find_timing_paths`` from the sample ports and to the ``pe``
+and trim ports. They agree with flat timing within 0.3 ps, so the views carry
+the partition's tree insertion as flat timing sees it.
 
 =============================  ==================  ==================
 Figure                         checks-6            checks-7

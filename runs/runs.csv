@@ -29,3 +29,5 @@ signoff-lane-9,rxdsp_lane,signoff,0.0064,0.0000,0.0133,0,0,6568
 signoff-top-6,rxdsp,signoff,0.0367,0.0000,0.0089,0,0,48843
 signoff-lane-10,rxdsp_lane,signoff,0.0193,0.0000,0.0134,0,0,6556
 signoff-top-7,rxdsp,signoff,0.0448,0.0000,0.0074,0,0,48511
+release-1,rxdsp_lane,signoff,0.0193,0.0000,0.0134,0,0,6556
+release-1,rxdsp,signoff,0.0448,0.0000,0.0074,0,0,48511

@@ -1,5 +1,5 @@
 release-1: make signoff from a clean checkout of release 1.0
-===========================================================
+============================================================
 
 ``make signoff`` in a fresh clone of commit ``c583816``, with an empty build
 folder, at the default eight threads. It rebuilt both levels from synthesis

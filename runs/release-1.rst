@@ -48,5 +48,19 @@ and hold +9.5 ps, the sample window from the block pins +44.8 ps of setup and
 clock tree within its limit, the lane budgets holding at SS and FF, and
 every chain flushed. Each check failed on its bad input, as it must.
 
+``make handoff`` in the same clone afterwards took 70 seconds, since the
+levels were built. It wrote the GDS, LEF, SS and FF Liberty, netlists, SPEF,
+constraints, pin order and AFE views of both levels with a manifest of 34
+files, each with its sha256, source and commit ``c583816``. Every timing view
+read back against its netlist within 1.10 ps at each port (the top's
+``scan_out[58]`` hold, SS shift), against the check's 5 ps::
+
+    rxdsp_lane SS func: PASS
+    rxdsp_lane FF func: PASS
+    rxdsp SS func: PASS
+    rxdsp FF func: PASS
+
+and likewise in shift mode.
+
 Nothing failed. What stays open is in the README (Known weaknesses) and in
 the integration notes (Open items).

@@ -9,6 +9,7 @@
 #   make signoff              every level from its sources to GDS, sign-off, our checks and the release runs
 #   make handoff              GDS, LEF, Liberty, netlists, SPEF, SDC and pin order in build/handoff
 #   make pins                 pin order files for integration
+#   make check-cases          the project's checks on their bad inputs in tests/cases
 #
 # A stage is redone when the content of one of its inputs changes: each stage keeps a
 # list of its inputs' hashes, which is rewritten only when it differs.
@@ -90,6 +91,11 @@ define hash_inputs
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# a placed DEF of a level against the level's floorplan and settings
+floorplan_check = python3 scripts/check_floorplan.py --design $(1) --settings flow/$(1).cfg.tcl --limits signoff/$(1).limits.toml \
+  --floorplan-def $(BUILD)/$(1)/2_floorplan.def --placed-def $(2) \
+  $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef $(MACRO_LEFS_$(1))
+
 define level_rules
 $(foreach stage,$(STAGES),
 $(BUILD)/$(1)/$(stage).inputs: $(call inputs_$(stage),$(1)) FORCE
@@ -159,9 +165,7 @@ $(1).gds: $(BUILD)/$(1)/6_final.gds
 $(1).layout_picture: $(BUILD)/$(1)/6_final.png
 $(1).views: $(BUILD)/$(1)/views/$(1).lef
 $(1).check: $(BUILD)/$(1)/4_place.def
-	python3 scripts/check_floorplan.py --design $(1) --settings flow/$(1).cfg.tcl --limits signoff/$(1).limits.toml \
-	  --floorplan-def $(BUILD)/$(1)/2_floorplan.def --placed-def $(BUILD)/$(1)/4_place.def \
-	  $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef $(MACRO_LEFS_$(1))
+	$(call floorplan_check,$(1),$(BUILD)/$(1)/4_place.def)
 $(1).early: $(BUILD)/$(1)/4_place.def
 	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/4_place.def
 .PHONY: $(foreach stage,$(STAGES) check early,$(1).$(stage))
@@ -184,7 +188,7 @@ signoff: gds layout_picture
 
 # the project's own checks of what the sign-off command does not measure, and their bad inputs
 SIGNOFF_SCRIPTS ?= $(foreach level,$(LEVELS),vt-share-$(level) $(level).check) xcheck scan-shift afe-views check-bumps \
-  check-tests scan-shift-tests handoff-test
+  check-tests scan-shift-tests handoff-test check-cases
 signoff-scripts: $(SIGNOFF_SCRIPTS)
 $(foreach level,$(LEVELS),vt-share-$(level)): vt-share-%: $(BUILD)/%/6_final.def
 	python3 scripts/check_vt_share.py $<
@@ -206,3 +210,4 @@ pins: $(BUILD)/rxdsp/2_floorplan.odb $(BUILD)/rxdsp_lane/2_floorplan.odb
 include flow/checks.mk
 include flow/scan.mk
 include flow/ci.mk
+include flow/cases.mk

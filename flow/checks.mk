@@ -134,9 +134,12 @@ equiv-lane: $(BUILD)/rxdsp_lane/4_place.v $(BUILD)/rxdsp_lane/synth/synth.v $(KI
 BUMPS_HEADER := \# Assumed bump points of the top, written by its floorplan; make signoff/rxdsp.bumps.toml renews them
 signoff/rxdsp.bumps.toml: $(BUILD)/rxdsp/2_floorplan.odb
 	{ echo '$(BUMPS_HEADER)'; cat $(BUILD)/rxdsp/bumps.toml; } > $@
+# $(call check_bumps,COPY): the committed copy against the floorplan's bump points
+check_bumps = test -s $(BUILD)/rxdsp/bumps.toml || { echo "no bump points in $(BUILD)/rxdsp/bumps.toml"; exit 1; }; \
+  { echo '$(BUMPS_HEADER)'; cat $(BUILD)/rxdsp/bumps.toml; } | cmp -s - $(1) || \
+  { echo "$(1) differs from the floorplan's bump points"; exit 1; }
 check-bumps: $(BUILD)/rxdsp/2_floorplan.odb
-	{ echo '$(BUMPS_HEADER)'; cat $(BUILD)/rxdsp/bumps.toml; } | cmp -s - signoff/rxdsp.bumps.toml || \
-	  { echo "signoff/rxdsp.bumps.toml differs from the floorplan's bump points"; exit 1; }
+	$(call check_bumps,signoff/rxdsp.bumps.toml)
 
 signoff-scripts: check-gray check-clocks flat-timing check-latency lane-budgets
 .PHONY: check-gray check-clocks flat-timing check-latency lane-budgets check-tests equiv-lane check-bumps

@@ -1,10 +1,11 @@
 #!/bin/sh
 # AFE black-box views against a fresh run of their generator
 # usage: tests/afe/check_afe_views.sh [views folder, default views/afe]
+# AFE_FRESH names the folder for the generator's output (default build/afe/views).
 set -u
 cd "$(dirname "$0")/../.." || exit 1
 views=${1:-views/afe}
-fresh=build/afe/views
+fresh=${AFE_FRESH:-build/afe/views}
 
 rm -rf "$fresh"
 if ! python3 scripts/gen_afe_views.py --out "$fresh"; then

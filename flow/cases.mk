@@ -1,0 +1,88 @@
+# Bad inputs of the project's own checks, included at the end of the Makefile. Outputs go
+# to build/cases.
+#
+#   make check-cases      every case below
+#   make case-NAME        one case
+
+CASES_DIR := tests/cases
+CASE_OUT := $(BUILD)/cases
+CASE_NAMES := vt-slvt-heavy vt-truncated placed-macros $(foreach level,$(LEVELS),floorplan-$(level)) bumps \
+  afe-views xcheck tools
+
+# A case passes only when its check fails and the check's output matches every line of
+# the case's .expect file (extended regular expressions). A check that passes, stops early
+# or misses for another reason fails the case.
+#   $(call expect_failure,NAME,EXPECT_FILE,COMMAND)
+define expect_failure
+@mkdir -p $(CASE_OUT); log=$(CASE_OUT)/$(1).log; start=$$(date +%s); \
+if [ ! -s $(2) ]; then echo "$(1): no expected message in $(2)"; exit 1; fi; \
+if ( $(3) ) > $$log 2>&1; then echo "$(1): the check passed its bad input, see $$log"; exit 1; fi; \
+missing=0; \
+while IFS= read -r pattern; do \
+  grep -Eq -- "$$pattern" $$log || { echo "$(1): no line of $$log matches $$pattern"; missing=1; }; \
+done < $(2); \
+if [ $$missing -ne 0 ]; then echo "$(1): the check failed for another reason or could not run"; exit 1; fi; \
+echo "$(1): the check failed its bad input, as it must ($$(( $$(date +%s) - start )) s)"
+endef
+
+# inputs of each case, which may be pointed elsewhere by hand
+VT_HEAVY_DEF := $(CASES_DIR)/vt/slvt_heavy.def
+VT_TRUNCATED_DEF := $(CASES_DIR)/vt/truncated.def
+PLACED_CASE_DEF := $(CASES_DIR)/placed/bad_macros.def
+FLOORPLAN_EDIT_rxdsp_lane := $(CASES_DIR)/floorplan/rxdsp_lane.sed
+FLOORPLAN_EDIT_rxdsp := $(CASES_DIR)/floorplan/rxdsp.sed
+BUMPS_EDIT := $(CASES_DIR)/bumps/moved_bump.sed
+AFE_EDIT := $(CASES_DIR)/afe/pe_capacitance.sed
+XCHECK_EDIT := $(CASES_DIR)/xcheck/no_reset.sed
+MISSING_TOOL := verilator
+
+check-cases: $(addprefix case-,$(CASE_NAMES))
+
+# SLVT share: two thirds of the cells SLVT, and a DEF cut off inside COMPONENTS
+case-vt-slvt-heavy:
+	$(call expect_failure,vt-slvt-heavy,$(CASES_DIR)/vt/slvt_heavy.expect,python3 scripts/check_vt_share.py $(VT_HEAVY_DEF))
+
+case-vt-truncated:
+	$(call expect_failure,vt-truncated,$(CASES_DIR)/vt/truncated.expect,python3 scripts/check_vt_share.py $(VT_TRUNCATED_DEF))
+
+# placed design: SRAMs outside the core, overlapping, not fixed and off their supplies
+case-placed-macros:
+	$(call expect_failure,placed-macros,$(CASES_DIR)/placed/bad_macros.expect,\
+	  DEF_FILE=$(PLACED_CASE_DEF) MACRO_LEFS=$(PLATFORM)/lef/fakeram7_256x32.lef $(PNR_SHELL) scripts/check_placed.tcl)
+
+# floorplan and scan settings: the level's placed DEF with one change
+$(foreach level,$(LEVELS),case-floorplan-$(level)): case-floorplan-%:
+	@test -s $(BUILD)/$*/4_place.def || { echo "floorplan-$*: could not run without $(BUILD)/$*/4_place.def"; exit 1; }
+	@mkdir -p $(CASE_OUT)/floorplan && sed -f $(FLOORPLAN_EDIT_$*) $(BUILD)/$*/4_place.def > $(CASE_OUT)/floorplan/$*.4_place.def
+	$(call expect_failure,floorplan-$*,$(CASES_DIR)/floorplan/$*.expect,\
+	  $(call floorplan_check,$*,$(CASE_OUT)/floorplan/$*.4_place.def))
+
+# bump points: a committed copy with one bump moved
+case-bumps:
+	@mkdir -p $(CASE_OUT)/bumps && sed -f $(BUMPS_EDIT) signoff/rxdsp.bumps.toml > $(CASE_OUT)/bumps/rxdsp.bumps.toml
+	$(call expect_failure,bumps,$(CASES_DIR)/bumps/moved_bump.expect,$(call check_bumps,$(CASE_OUT)/bumps/rxdsp.bumps.toml))
+
+# AFE views: a copy whose Liberty view was edited by hand
+case-afe-views:
+	@rm -rf $(CASE_OUT)/afe && mkdir -p $(CASE_OUT)/afe/views && cp views/afe/* $(CASE_OUT)/afe/views/ && \
+	  sed -i -f $(AFE_EDIT) $(CASE_OUT)/afe/views/rxdsp_afe.lib
+	$(call expect_failure,afe-views,$(CASES_DIR)/afe/pe_capacitance.expect,\
+	  AFE_FRESH=$(CASE_OUT)/afe/fresh sh tests/afe/check_afe_views.sh $(CASE_OUT)/afe/views)
+
+# Four-state reset check: a copy of the RTL in which one control register has no reset.
+# The check runs from a tree that holds the copy and links the rest of the repository.
+XCHECK_CASE := $(CASE_OUT)/xcheck
+case-xcheck:
+	@rm -rf $(XCHECK_CASE) && mkdir -p $(XCHECK_CASE)/tree && cp -r rtl $(XCHECK_CASE)/tree/ && \
+	  sed -i -f $(XCHECK_EDIT) $(XCHECK_CASE)/tree/rtl/top/rxdsp_cfg.sv && \
+	  ln -s $(CURDIR)/scripts $(CURDIR)/tb $(CURDIR)/views $(XCHECK_CASE)/tree/
+	$(call expect_failure,xcheck,$(CASES_DIR)/xcheck/no_reset.expect,\
+	  SIM='$(SIM)' XCHECK_OUT=$(abspath $(XCHECK_CASE))/out sh $(XCHECK_CASE)/tree/scripts/run_xcheck.sh; \
+	  status=$$?; cat $(XCHECK_CASE)/out/*.log; exit $$status)
+
+# tool check: a search path without one of the tools
+case-tools:
+	$(call expect_failure,tools,$(CASES_DIR)/tools/verilator.expect,\
+	  PATH=$$(sh $(CASES_DIR)/tools/path_without.sh $(MISSING_TOOL) $(abspath $(CASE_OUT))/path) /bin/sh tools/check_tools.sh)
+
+.PHONY: check-cases $(addprefix case-,$(CASE_NAMES))

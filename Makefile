@@ -16,6 +16,30 @@
 
 # Runs are pinned to eight threads so that they repeat.
 THREADS ?= 8
+
+# the kit, and a Python 3 with KLayout's module for the GDS merge
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
+KIT ?= $(FLOW_HOME)/platforms/asap7
+export FLOW_HOME PYTHON_EXE
+
+# Both are checked before any recipe runs, so that a wrong setting stops the run at once
+# rather than at the stage that reads it. The interpreter is checked only for goals that
+# merge a GDS.
+KIT_FREE_GOALS := afe-views case-afe-views case-bumps case-tools case-vt-slvt-heavy case-vt-truncated
+GDS_GOALS := gds %.gds signoff handoff %/manifest.csv
+GOALS := $(or $(MAKECMDGOALS),all)
+ifneq ($(filter-out $(KIT_FREE_GOALS),$(GOALS)),)
+ifeq ($(wildcard $(FLOW_HOME)/platforms/asap7/lef),)
+$(error FLOW_HOME=$(FLOW_HOME) has no platforms/asap7; set FLOW_HOME to the OpenROAD flow folder that holds the ASAP7 platform)
+endif
+endif
+ifneq ($(filter $(GDS_GOALS),$(GOALS)),)
+ifneq ($(shell $(PYTHON_EXE) -c 'import klayout.db' 2>/dev/null && echo found),found)
+$(error PYTHON_EXE=$(PYTHON_EXE) cannot import klayout.db; set PYTHON_EXE to a Python 3 that has the klayout module)
+endif
+endif
+
 FLOW_MK ?= tools/flow.mk
 include $(FLOW_MK)
 

@@ -51,6 +51,12 @@ OPENROAD_EXE ?= $(shell command -v $(PNR_TOOL))
 SIM = $(SIM_TOOL) sim
 SIM_VERILATE = $(SIM_TOOL) verilate
 
+# gate-level simulation of a netlist from X, with the kit's cell models on -v lines:
+#   $(GATE_SIM) -f FILE_LIST --top TB --seed N
+# No delays are annotated, so the models' specify blocks are left out.
+GATE_SIM_THREADS ?= 4
+GATE_SIM = $(SIM) -nospecify --threads $(GATE_SIM_THREADS) --build-threads $(GATE_SIM_THREADS)
+
 # equivalence: a reference from the RTL, then a job file
 #   $(EQUIV_REFERENCE) --top TOP -o REF.v [--remove-port PORT] RTL_FILES
 #   $(EQUIV) JOB.yaml

@@ -1,12 +1,14 @@
 #!/bin/sh
-# Scan shift through every chain of a routed level in Icarus Verilog.
+# Scan shift through every chain of a routed level, in the gate-level simulator.
 #   scripts/scan_shift.sh rxdsp_lane|rxdsp [CHAIN_LIST]
-# A chain list given in place of the flow's is checked against the same netlist, and
-# SCAN_EDIT names a sed script that edits the copy of the lane's netlist first.
+# SCAN_SIM holds the simulator command (make sets it from the tool settings). A chain list
+# given in place of the flow's is checked against the same netlist, and SCAN_EDIT names a
+# sed script that edits the copy of the lane's netlist first.
 set -eu
 
 cd "$(dirname "$0")/.."
 level=${1:?level}
+sim=${SCAN_SIM:?SCAN_SIM must hold the gate-level simulation command, as make scan-shift sets it}
 build=${BUILD:-build}
 lane_chains=$build/rxdsp_lane/scan_chains.txt
 chains=${2:-$build/$level/scan_chains.txt}
@@ -54,16 +56,25 @@ fi
 python3 scripts/scan_bench.py --netlist "$out/$level.v" --top "$level" --chains "$chains" \
   $partitions -o "$out"
 
+# bench and netlists, then the cell models as libraries
+{
+  echo "-I $out"
+  echo tests/scan/scan_shift_tb.sv
+  printf '%s\n' $netlists
+  for model in $kit/asap7sc7p5t_*.v; do
+    echo "-v $model"
+  done
+} > "$out/files.f"
+
 start=$(date +%s)
-iverilog -g2012 -o "$out/scan_shift.vvp" -s scan_shift_tb -I "$out" \
-  tests/scan/scan_shift_tb.sv $netlists $kit/asap7sc7p5t_*.v > "$out/compile.log" 2>&1 || {
-  tail -20 "$out/compile.log" >&2
-  exit 1
-}
 status=0
-timeout ${SCAN_TIMEOUT:-900} vvp -n "$out/scan_shift.vvp" > "$out/scan_shift.log" 2>&1 || status=$?
+timeout ${SCAN_TIMEOUT:-900} $sim -f "$out/files.f" --top scan_shift_tb --seed 1 > "$out/scan_shift.log" 2>&1 \
+  || status=$?
 grep -E '^chain [ 0-9]+:' "$out/scan_shift.log" | grep -v ' 0 wrong' || true
-grep -E '^scan shift (passed|FAILED)' "$out/scan_shift.log" || echo "scan shift of $level did not finish"
+if ! grep -E '^scan shift (passed|FAILED)' "$out/scan_shift.log"; then
+  echo "scan shift of $level did not finish (exit $status)"
+  tail -20 "$out/scan_shift.log"
+fi
 echo "scan shift of $level: $(( $(date +%s) - start )) s, log in $out/scan_shift.log"
 if [ $status -ne 0 ] || ! grep -q '^scan shift passed' "$out/scan_shift.log"; then
   exit 1

@@ -1,0 +1,45 @@
+// A lane whose lane tree runs 12 buffers behind its core tree: the Gray bit from the core
+// side into the lane side's synchronizer must fail hold in scan capture.
+module rxdsp_lane (lane_clk, core_clk, scan_clk, scan_mode, scan_en);
+ input lane_clk;
+ input core_clk;
+ input scan_clk;
+ input scan_mode;
+ input scan_en;
+ wire functional_select;
+ wire lane_root;
+ wire core_root;
+ wire gray_next;
+ wire gray;
+ wire stage1;
+ wire lane_tree1;
+ wire lane_tree2;
+ wire lane_tree3;
+ wire lane_tree4;
+ wire lane_tree5;
+ wire lane_tree6;
+ wire lane_tree7;
+ wire lane_tree8;
+ wire lane_tree9;
+ wire lane_tree10;
+ wire lane_tree11;
+ wire lane_tree12;
+ INVx1_ASAP7_75t_R mode_invert (.A(scan_mode), .Y(functional_select));
+ AO22x2_ASAP7_75t_R \u_lane_clock_mux.u_mux  (.A1(lane_clk), .A2(functional_select), .B1(scan_clk), .B2(scan_mode), .Y(lane_root));
+ AO22x2_ASAP7_75t_R \u_core_clock_mux.u_mux  (.A1(core_clk), .A2(functional_select), .B1(scan_clk), .B2(scan_mode), .Y(core_root));
+ BUFx2_ASAP7_75t_R lane_tree_1 (.A(lane_root), .Y(lane_tree1));
+ BUFx2_ASAP7_75t_R lane_tree_2 (.A(lane_tree1), .Y(lane_tree2));
+ BUFx2_ASAP7_75t_R lane_tree_3 (.A(lane_tree2), .Y(lane_tree3));
+ BUFx2_ASAP7_75t_R lane_tree_4 (.A(lane_tree3), .Y(lane_tree4));
+ BUFx2_ASAP7_75t_R lane_tree_5 (.A(lane_tree4), .Y(lane_tree5));
+ BUFx2_ASAP7_75t_R lane_tree_6 (.A(lane_tree5), .Y(lane_tree6));
+ BUFx2_ASAP7_75t_R lane_tree_7 (.A(lane_tree6), .Y(lane_tree7));
+ BUFx2_ASAP7_75t_R lane_tree_8 (.A(lane_tree7), .Y(lane_tree8));
+ BUFx2_ASAP7_75t_R lane_tree_9 (.A(lane_tree8), .Y(lane_tree9));
+ BUFx2_ASAP7_75t_R lane_tree_10 (.A(lane_tree9), .Y(lane_tree10));
+ BUFx2_ASAP7_75t_R lane_tree_11 (.A(lane_tree10), .Y(lane_tree11));
+ BUFx2_ASAP7_75t_R lane_tree_12 (.A(lane_tree11), .Y(lane_tree12));
+ DFFHQNx1_ASAP7_75t_R \u_coef_fifo.write_gray_q[0]$_DFF_P_  (.CLK(core_root), .D(gray_next), .QN(gray));
+ INVx1_ASAP7_75t_R gray_toggle (.A(gray), .Y(gray_next));
+ DFFHQNx1_ASAP7_75t_R \u_coef_fifo.u_write_sync.stage1_q[0]$_DFF_P_  (.CLK(lane_tree12), .D(gray), .QN(stage1));
+endmodule

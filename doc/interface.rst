@@ -224,7 +224,12 @@ accepts index 255. The top starts a reload on each rising edge. Updates that
 learns of a lane reset are lost, which the reload that follows makes good.
 The top sends a reload as offsets (0-49), skews (100-149),
 the ``FFE_TAPS`` taps, ``h``, ``L``, index 255, and then all 50 gain trims,
-so every reload ends with the 50 trims reaching the AFE.
+so every reload ends with the 50 trims reaching the AFE. The shared engine
+serves each lane in one core cycle of every four, so a reload sends at most
+one word every four core cycles, and a configuration access to the lane takes
+some of those cycles. Skew n is therefore sent no earlier than
+4 * (50 + n) core cycles after ``status_reload`` rises, and a whole reload of
+155 words takes at least 620 core cycles.
 
 The cycle in which ``status_reload`` rises after a lane reset, and with it
 the start of the reload and the cycle of every trim that the reload sends,

@@ -1821,58 +1821,32 @@ module rxdsp_tb;
       expect_coef_word(n, 151, 32'h4000_0000);
       expect_coef_word(n, 154, 32'h0);
     end
-    for (int n = 0; n < LANES; n++) begin
-      reset_coef_check(n, 1'b0);
-      reset_coef_check(n, 1'b1);
-    end
+    for (int n = 0; n < LANES; n++)
+      reset_offset_check(n);
+    skew_reset_sweep();
   endtask
 
-  // After a lane reset every offset and skew is 0 until the reload sends it, which a save of
-  // the lane holds back for about 600 cycles. The coefficient is set, then set back to 0 in
-  // the accumulator during the reset, and its bin must stay empty all through. For the
-  // offset the lane takes constant zero samples, so each record falls in bin 160, and only
-  // an offset of 127 on sub-converter 49 would put its records in bin 97. For the skew,
-  // samples 11 and 13 of every word are -24 and +24 (at -96 and +96, bin 128) and the rest
-  // 0, so a skew of 64 on sub-converter 12 would move its sample to -48 and its records
-  // from bin 160 to bin 112.
-  task automatic reset_coef_check(int lane, bit skew);
+  // After a lane reset every offset is 0 until the reload sends it, which a save of the
+  // lane holds back for about 600 cycles. Offset 49 is set to 127, then set back to 0 in
+  // the accumulator during the reset, and the lane takes constant zero samples, so each
+  // record falls in bin 160 and only an offset of 127 left on sub-converter 49 would put
+  // its records in bin 97.
+  task automatic reset_offset_check(int lane);
     logic [31:0] count;
     logic [31:0] unused;
     longint released;
     longint elapsed;
-    logic [31:0] zero_records;
-    string kind;
     int mark;
-    int index;
-    int value;
-    int bin;
     check_hold = 1'b0;
-    if (skew) begin
-      kind = "skew";
-      index = 112;
-      value = 64;
-      bin = 112;
-      vector_sample[lane] = '0;
-      vector_sample[lane][6 * 11 +: 6] = 6'd40;
-      vector_sample[lane][6 * 13 +: 6] = 6'd24;
-      vector_odd[lane] = 1'b0;
-      vector_on[lane] = 1'b1;
-    end else begin
-      kind = "offset";
-      index = 49;
-      value = 127;
-      bin = 97;
-      level_sample[lane] = 6'd0;
-      level_on[lane] = 1'b1;
-    end
-    coef_write(lane, index, value);
+    level_sample[lane] = 6'd0;
+    level_on[lane] = 1'b1;
+    coef_write(lane, 49, 127);
     cycles(20);
     lane_reset_assert(lane);
     cycles(2 * RESET_CYCLES);
-    coef_write(lane, index, 0);
+    coef_write(lane, 49, 0);
     reg_write(REG_CONTROL, CONTROL_HIST);
-    hist_read(lane, bin, 1'b1, count);
-    hist_read(lane, 128, 1'b1, count);
+    hist_read(lane, 97, 1'b1, count);
     hist_read(lane, 160, 1'b1, count);
     mark = trim_count[lane];
     lane_reset_release(lane);
@@ -1882,22 +1856,116 @@ module rxdsp_tb;
     cycles(50);
     reg_write(REG_CONTROL, 0);
     elapsed = core_cycle - released;
-    hist_read(lane, bin, 1'b0, count);
+    hist_read(lane, 97, 1'b0, count);
     if (count !== 32'd0)
-      fail($sformatf("lane %0d: %0d records in bin %0d after a reset, as with %s %0d still at %0d before its reload",
-                     lane, count, bin, kind, index % 50, value));
+      fail($sformatf("lane %0d: %0d records in bin 97 after a reset, as with offset 49 still at 127 before its reload",
+                     lane, count));
     hist_read(lane, 160, 1'b0, count);
-    zero_records = count;
-    hist_read(lane, 128, 1'b0, count);
-    $display("NOTE lane %0d %s reset check: bins 160 and 128 hold %0d and %0d records over %0d cycles", lane, kind,
-             zero_records, count, elapsed);
-    if (zero_records < elapsed / 4)
-      fail($sformatf("lane %0d: bin 160 holds %0d records, %0d cycles after its reset", lane, zero_records, elapsed));
-    if (skew && count < elapsed / 50)
-      fail($sformatf("lane %0d: bin 128 holds %0d records of samples 11 and 13, %0d cycles after its reset", lane,
-                     count, elapsed));
+    $display("NOTE lane %0d offset reset check: bin 160 holds %0d records over %0d cycles", lane, count, elapsed);
+    if (count < elapsed / 4)
+      fail($sformatf("lane %0d: bin 160 holds %0d records, %0d cycles after its reset", lane, count, elapsed));
     level_on[lane] = 1'b0;
-    vector_on[lane] = 1'b0;
+  endtask
+
+  // Skew reset sweep
+  // After a lane reset every skew is 0 until the reload sends it. Step k writes skew k
+  // of all four lanes to 32, so that it is the last update that each lane reads, and
+  // resets the lanes. Each word then holds sample k mod 25 at 4 and its neighbours at
+  // -24 and +24, the rest 0, with sample_odd for the half of k. Sub-converter k's
+  // records fall in bin 112 with skew k at 0 and in bin 152 with it at 32. The reload
+  // sends at most one word every fourth core cycle, offsets first, so skew k cannot
+  // reach the lane within 200 + 4k cycles of the release. The words go back to 0 ten
+  // cycles before that, so bin 152 judges only words that must see skew k at 0, at
+  // least 150 of them, which hold two or more records of sub-converter k.
+  // No accumulator is written during the reset: such a write may be sent again in
+  // the first cycle that the buffer runs, and would then replace the stale update.
+  localparam int SWEEP_SKEW = 32;
+  localparam int SWEEP_CLEAN_BIN = 112;
+  localparam int SWEEP_STALE_BIN = 152;
+  localparam int SWEEP_WINDOW_CYCLES = 190;
+
+  function automatic logic [149:0] sweep_word(int position);
+    logic [149:0] word;
+    word = '0;
+    word[6 * position +: 6] = 6'd4;
+    word[6 * ((position + SAMPLES - 1) % SAMPLES) +: 6] = -6'sd24;
+    word[6 * ((position + 1) % SAMPLES) +: 6] = 6'sd24;
+    return word;
+  endfunction
+
+  task automatic skew_reset_sweep();
+    logic [31:0] stale;
+    logic [31:0] clean;
+    longint released;
+    longint window;
+    int mark[LANES];
+    int fewest[LANES];
+    int most[LANES];
+    check_hold = 1'b0;
+    reg_write(REG_CONTROL, CONTROL_HIST);
+    for (int n = 0; n < LANES; n++) begin
+      fewest[n] = 1000;
+      most[n] = 0;
+      vector_sample[n] = '0;
+      vector_odd[n] = 1'b0;
+      vector_on[n] = 1'b1;
+    end
+    cycles(40);
+    for (int n = 0; n < LANES; n++) begin
+      hist_read(n, SWEEP_CLEAN_BIN, 1'b1, clean);
+      hist_read(n, SWEEP_STALE_BIN, 1'b1, stale);
+    end
+
+    for (int k = 0; k < SUBCONVERTERS; k++) begin
+      // skew k as the last update of every lane
+      for (int n = 0; n < LANES; n++)
+        coef_write(n, 100 + k, SWEEP_SKEW);
+      cycles(10);
+
+      // reset, and the words of sub-converter k
+      for (int n = 0; n < LANES; n++) begin
+        mark[n] = trim_count[n];
+        lane_reset_assert(n);
+      end
+      for (int n = 0; n < LANES; n++) begin
+        vector_sample[n] = sweep_word(k % SAMPLES);
+        vector_odd[n] = k >= SAMPLES;
+      end
+      cycles(2 * RESET_CYCLES);
+      for (int n = 0; n < LANES; n++)
+        lane_reset_release(n);
+      released = core_cycle;
+
+      // records of sub-converter k while its skew can only be the reset value
+      window = SWEEP_WINDOW_CYCLES + 4 * k;
+      cycles(int'(released + window - core_cycle));
+      for (int n = 0; n < LANES; n++)
+        vector_sample[n] = '0;
+      cycles(40);
+      for (int n = 0; n < LANES; n++) begin
+        hist_read(n, SWEEP_STALE_BIN, 1'b1, stale);
+        hist_read(n, SWEEP_CLEAN_BIN, 1'b1, clean);
+        if (stale !== 32'd0)
+          fail($sformatf("lane %0d: %0d records in bin %0d after a reset, as with skew %0d still at %0d before its reload",
+                         n, stale, SWEEP_STALE_BIN, k, SWEEP_SKEW));
+        if (clean + stale < 2)
+          fail($sformatf("lane %0d: %0d records of sub-converter %0d within %0d cycles of its reset", n, clean + stale,
+                         k, window));
+        if (clean + stale < fewest[n])
+          fewest[n] = clean + stale;
+        if (clean + stale > most[n])
+          most[n] = clean + stale;
+      end
+      for (int n = 0; n < LANES; n++)
+        wait_trims(n, mark[n] + 50, 2000);
+    end
+
+    for (int n = 0; n < LANES; n++) begin
+      $display("NOTE lane %0d skew reset sweep: %0d to %0d records of each sub-converter in its window", n, fewest[n],
+               most[n]);
+      vector_on[n] = 1'b0;
+    end
+    reg_write(REG_CONTROL, 0);
   endtask
 
   // Save and restore of one lane's coefficient set

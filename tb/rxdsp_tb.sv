@@ -1690,10 +1690,22 @@ module rxdsp_tb;
           afe_skew[n][i] = base[n][i] + (side == 0 ? PHASE_SHIFT : -PHASE_SHIFT);
       cycles(PHASE_SETTLE_CYCLES);
       fork
-        if (side == 0) mean_pe(0, late[0]); else mean_pe(0, early[0]);
-        if (side == 0) mean_pe(1, late[1]); else mean_pe(1, early[1]);
-        if (side == 0) mean_pe(2, late[2]); else mean_pe(2, early[2]);
-        if (side == 0) mean_pe(3, late[3]); else mean_pe(3, early[3]);
+        if (side == 0)
+          mean_pe(0, late[0]);
+        else
+          mean_pe(0, early[0]);
+        if (side == 0)
+          mean_pe(1, late[1]);
+        else
+          mean_pe(1, early[1]);
+        if (side == 0)
+          mean_pe(2, late[2]);
+        else
+          mean_pe(2, early[2]);
+        if (side == 0)
+          mean_pe(3, late[3]);
+        else
+          mean_pe(3, early[3]);
       join
     end
     afe_skew = base;
@@ -2463,18 +2475,102 @@ module rxdsp_tb;
     $finish;
   endtask
 
+  // One process per test keeps each test's code apart when the simulator builds the bench;
+  // a single process calling all twelve compiles into one very large function.
+  initial begin
+    wait (set_up);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_test();
+    end
+  end
 
-  initial begin wait (set_up); if (test_name == "workload") begin test_workload(); finish_test(); end end
-  initial begin wait (set_up); if (test_name == "config") begin test_config(); finish_test(); end end
-  initial begin wait (set_up); if (test_name == "lane_reset") begin test_lane_reset(); finish_test(); end end
-  initial begin wait (set_up); if (test_name == "core_reset") begin test_core_reset(); finish_test(); end end
-  initial begin wait (set_up); if (test_name == "reset_sweep") begin test_reset_sweep(); finish_test(); end end
-  initial begin wait (set_up); if (test_name == "wander") begin test_wander(); finish_test(); end end
-  initial begin wait (set_up); if (test_name == "adapt") begin test_adapt(); finish_test(); end end
-  initial begin wait (set_up); if (test_name == "histogram") begin test_histogram(); finish_test(); end end
-  initial begin wait (set_up); if (test_name == "save_restore") begin test_save_restore(); finish_test(); end end
-  initial begin wait (set_up); if (test_name == "marker") begin test_marker(); finish_test(); end end
-  initial begin wait (set_up); if (test_name == "datapath") begin test_datapath(); finish_test(); end end
-  initial begin wait (set_up); if (test_name == "model") begin test_model(); finish_test(); end end
+  initial begin
+    wait (set_up);
+    if (test_name == "config") begin
+      test_config();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (set_up);
+    if (test_name == "lane_reset") begin
+      test_lane_reset();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (set_up);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (set_up);
+    if (test_name == "reset_sweep") begin
+      test_reset_sweep();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (set_up);
+    if (test_name == "wander") begin
+      test_wander();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (set_up);
+    if (test_name == "adapt") begin
+      test_adapt();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (set_up);
+    if (test_name == "histogram") begin
+      test_histogram();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (set_up);
+    if (test_name == "save_restore") begin
+      test_save_restore();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (set_up);
+    if (test_name == "marker") begin
+      test_marker();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (set_up);
+    if (test_name == "datapath") begin
+      test_datapath();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (set_up);
+    if (test_name == "model") begin
+      test_model();
+      finish_test();
+    end
+  end
 
 endmodule

@@ -180,7 +180,8 @@ module rxdsp_align_tb;
   endtask
 
   task automatic cycles(int count);
-    repeat (count) step();
+    repeat (count)
+      step();
   endtask
 
   // Waits for alignment, then checks a run of aligned words.

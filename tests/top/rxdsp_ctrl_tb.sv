@@ -338,13 +338,17 @@ module rxdsp_ctrl_tb;
   // Reload order of one lane
   function automatic bit reload_order_ok(input int lane, input int first, input int values[256]);
     int expected[$];
-    for (int i = 0; i < 50; i++) expected.push_back(i);
-    for (int i = 100; i < 150; i++) expected.push_back(i);
-    for (int i = 150; i < 150 + FFE_TAPS; i++) expected.push_back(i);
+    for (int i = 0; i < 50; i++)
+      expected.push_back(i);
+    for (int i = 100; i < 150; i++)
+      expected.push_back(i);
+    for (int i = 150; i < 150 + FFE_TAPS; i++)
+      expected.push_back(i);
     expected.push_back(154);
     expected.push_back(155);
     expected.push_back(255);
-    for (int i = 50; i < 100; i++) expected.push_back(i);
+    for (int i = 50; i < 100; i++)
+      expected.push_back(i);
     if (got_index[lane].size() < first + expected.size()) begin
       $display("lane %0d: %0d sends, expected %0d", lane, got_index[lane].size() - first, expected.size());
       return 0;
@@ -747,7 +751,8 @@ module rxdsp_ctrl_tb;
     wait (status_reload == 4'b0000);
     wait_cycles(300);
     for (int lane = 0; lane < 4; lane++) begin
-      for (int i = 0; i < 256; i++) shadow[lane][i] = 0;
+      for (int i = 0; i < 256; i++)
+        shadow[lane][i] = 0;
       shadow[lane][151] = 64;
       shadow[lane][155] = 32;
       check(reload_order_ok(lane, 0, shadow[lane]), $sformatf("reload after second core reset, lane %0d", lane));
@@ -756,7 +761,8 @@ module rxdsp_ctrl_tb;
 
   initial begin
     for (int lane = 0; lane < 4; lane++) begin
-      for (int i = 0; i < 256; i++) shadow[lane][i] = 0;
+      for (int i = 0; i < 256; i++)
+        shadow[lane][i] = 0;
       shadow[lane][151] = 64;
       shadow[lane][155] = 32;
     end

@@ -212,7 +212,7 @@ signoff: gds layout_picture
 
 # the project's own checks of what the sign-off command does not measure, and their bad inputs
 SIGNOFF_SCRIPTS ?= $(foreach level,$(LEVELS),vt-share-$(level) $(level).check) xcheck scan-shift afe-views check-bumps \
-  check-tests scan-shift-tests handoff-test check-cases
+  check-tests scan-shift-tests handoff-test check-cases capture-timing capture-tests
 signoff-scripts: $(SIGNOFF_SCRIPTS)
 $(foreach level,$(LEVELS),vt-share-$(level)): vt-share-%: $(BUILD)/%/6_final.def
 	python3 scripts/check_vt_share.py $<
@@ -235,3 +235,4 @@ include flow/checks.mk
 include flow/scan.mk
 include flow/ci.mk
 include flow/cases.mk
+include flow/capture.mk

@@ -122,6 +122,38 @@ with that reason. Or it can change its inputs no earlier than 70 ps after the
 clock edge at the mean arrival, which would be a minimum input delay of 70 ps.
 The constraints keep the plain budget, so the misses show.
 
+The test program's input timing
+-------------------------------
+
+The misses above come from the plain budget, in which an input may change
+with the capture edge itself. A tester does not do that: in the usual
+stuck-at cycle the inputs change at the start of the tester cycle and the
+pulse comes inside it. The constraints were then given the test program's
+rule that inputs change no earlier than 1 ns after a capture pulse's rising
+edge (a minimum input delay of 1 ns at every input, resets included), with
+that reason written in both files. Outputs keep a minimum of 0. The same
+``make capture-timing`` on the same layouts then passes at both levels and
+corners::
+
+    capture: rxdsp_lane SS passed
+    capture: rxdsp_lane FF passed
+    capture: rxdsp SS passed
+    capture: rxdsp FF passed
+    capture failed its bad input, as it must
+
+==============================  =========  =========  =========  =========
+Worst slack (ns)                Lane SS    Lane FF    Block SS   Block FF
+==============================  =========  =========  =========  =========
+setup, all paths                +0.724     +0.857     +1.637     +1.800
+hold, all paths                 +0.030     +0.014     +0.026     +0.010
+hold, ports to registers        +0.959     +0.970     +0.934     +0.962
+failing endpoints               0          0          0          0
+==============================  =========  =========  =========  =========
+
+The rule leaves about 0.93 ns of margin over the 66 ps that the worst reset
+path needs, and the integration notes give it to the test program. Every
+path between registers is unchanged.
+
 Sign-off with a third mode
 --------------------------
 
@@ -198,8 +230,11 @@ Not run
 -------
 
 No ATPG was run, so the capture scheme was not checked against a pattern set,
-and no capture of a pattern was simulated. Neither reset remedy above is in
-the constraints. The third mode stays out of ``signoff/*.toml``, and the
-sign-off runs above used copies outside the repository. Whether a
-``[[timing.clock]]`` entry for capture in the configuration satisfies ``sdc``
-was not run. The integration notes still say that capture is not timed.
+and no capture of a pattern was simulated. The sign-off runs with a third
+mode were made before the input rule, on copies of the configurations
+outside the repository, and were not repeated with it. The third mode stays
+out of ``signoff/*.toml``: the locked limits give it no clock or port bars,
+so its ``sdc`` check fails, and with three modes that check took 25 to 29
+minutes a level. Whether a ``[[timing.clock]]`` entry for capture in the
+configuration satisfies ``sdc`` was not run. ``make capture-timing`` and
+``make capture-tests`` run in ``make signoff-scripts``.

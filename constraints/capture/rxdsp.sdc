@@ -49,6 +49,11 @@ source /opt/signoff/sdc.tcl
 set scan_outside [at_mean_arrival scan_clk]
 
 # ports
+# The test program changes its inputs no earlier than 1 ns after a capture pulse's rising
+# edge, as in the usual stuck-at cycle with inputs at the start and the pulse inside it.
+# Inputs that changed with the edge itself would miss hold by up to 66 ps at the first
+# stages of the reset synchronizers, which no stage of the flow repairs (capture-1).
+set tester_hold 1000
 # The tester applies every input on the timing of scan_in and strobes every output on
 # that of scan_out, so each takes the scan ports' shift budgets, counted from the tree
 # that the port serves.
@@ -60,7 +65,7 @@ foreach lane {0 1 2 3} {
   set lane_inputs [get_ports [list lane${lane}_sample* lane${lane}_rst_n]]
   set lane_outputs [get_ports [list lane${lane}_pe* lane${lane}_trim_*]]
   set_input_delay {*}$lane_outside -max 3000 $lane_inputs
-  set_input_delay {*}$lane_outside -min 0 $lane_inputs
+  set_input_delay {*}$lane_outside -min $tester_hold $lane_inputs
   set_output_delay {*}$lane_outside -max 3000 $lane_outputs
   set_output_delay {*}$lane_outside -min 0 $lane_outputs
 }
@@ -68,6 +73,6 @@ foreach lane {0 1 2 3} {
 set core_inputs [get_ports {core_rst_n cfg_in_data* cfg_in_valid cfg_out_ready scan_in*}]
 set core_outputs [get_ports {dec_* cfg_in_ready cfg_out_data* cfg_out_valid scan_out*}]
 set_input_delay {*}$scan_outside -max 3000 $core_inputs
-set_input_delay {*}$scan_outside -min 0 $core_inputs
+set_input_delay {*}$scan_outside -min $tester_hold $core_inputs
 set_output_delay {*}$scan_outside -max 3000 $core_outputs
 set_output_delay {*}$scan_outside -min 0 $core_outputs

@@ -38,6 +38,11 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # ports
+# The test program changes its inputs no earlier than 1 ns after a capture pulse's rising
+# edge, as in the usual stuck-at cycle with inputs at the start and the pulse inside it.
+# Inputs that changed with the edge itself would miss hold by up to 66 ps at the first
+# stages of the reset synchronizers, which no stage of the flow repairs (capture-1).
+set tester_hold 1000
 # The tester applies every input on the timing of scan_in and strobes every output on
 # that of scan_out, so each takes the scan ports' shift budgets, counted from the tree
 # that the port serves. Inputs end 4 ns after the edge, ahead of the sample flops'
@@ -46,7 +51,7 @@ set lane_outside [at_mean_arrival scan_lane_clk]
 set lane_inputs [get_ports {sample* sample_odd lane_rst_n}]
 set lane_outputs [get_ports {pe* trim_*}]
 set_input_delay {*}$lane_outside -max 4000 $lane_inputs
-set_input_delay {*}$lane_outside -min 0 $lane_inputs
+set_input_delay {*}$lane_outside -min $tester_hold $lane_inputs
 set_output_delay {*}$lane_outside -max 5000 $lane_outputs
 set_output_delay {*}$lane_outside -min 0 $lane_outputs
 
@@ -54,6 +59,6 @@ set core_outside [at_mean_arrival scan_clk]
 set core_inputs [get_ports {coef_data* coef_valid recenter core_rst_n scan_in*}]
 set core_outputs [get_ports {dec_* err_* coef_ready status_* scan_out*}]
 set_input_delay {*}$core_outside -max 4000 $core_inputs
-set_input_delay {*}$core_outside -min 0 $core_inputs
+set_input_delay {*}$core_outside -min $tester_hold $core_inputs
 set_output_delay {*}$core_outside -max 5000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs

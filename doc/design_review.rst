@@ -85,8 +85,12 @@ First reading
        either side is in reset. After any reset that clears a lane the top
        reloads it, with ``pe`` at 0 and trims dropped until the reload ends.
      - every run in the four-state simulator, which fails on an unknown
-       control output once reset has acted, and ``test=lane_reset``
-       (coefficients return, ``pe`` stays 0 meanwhile)
+       control output once reset has acted (and fails an RTL copy whose
+       ``cfg_out_valid`` has lost its reset, run cases-1),
+       ``test=lane_reset`` (coefficients return, ``pe`` stays 0 meanwhile)
+       and ``test=histogram`` (after a reset of all four lanes, no skew of
+       any sub-converter takes the buffer's stale update before its reload,
+       run mutants-2)
    * - R7
      - A clock gate that is closed during reset blocks the synchronous reset
        of its flops. A write-back valid flag keeps its power-up 1 and writes

@@ -383,8 +383,38 @@ The scan flops have an inverting output only, so a chain inverts its data
 when it holds an odd number of flops. Each chain on a lane tree starts with
 its falling-edge flops, so every shift moves each bit exactly one place. ``make
 scan-shift`` flushed every chain of both routed levels without an error
-(checks-7). Capture, with ``scan_mode`` at 1 and ``scan_en`` at 0, is not a
-timed mode and is not signed off.
+(checks-7), and since release 1.0.1 it runs in the team's simulator
+(scan-shift-sim-1).
+
+Capture, with ``scan_mode`` at 1 and ``scan_en`` at 0, is timed by our own
+check and not by the sign-off (run capture-1). Every root mux takes the same
+``scan_clk``, so one capture pulse clocks all nine trees at once, and the
+test program cannot pulse one domain alone. Every path between two trees,
+each crossing included, is therefore an ordinary single-cycle path in
+capture and is timed with its hold. The test program must keep to these
+rules, which ``constraints/capture/LEVEL.sdc`` holds:
+
+* single ``scan_clk`` pulses at 100 MHz or slower, high for half the period,
+  with ``core_clk`` and the lane clocks held low
+* inputs change no earlier than 1 ns and no later than 3 ns after a pulse's
+  rising edge, and outputs are strobed on the timing of ``scan_out``
+
+With inputs that change with the edge itself, the first stages of the reset
+synchronizers would miss hold by up to 66.2 ps (flat at SS), since these pins
+are asynchronous in ``func`` and held in ``shift`` and no stage of the flow
+repairs them. Under the rules above, ``make capture-timing`` passes at SS and
+FF, with the lane alone and the block flat:
+
+=========  ===============  ===============
+Level      Setup (SS)       Hold (FF)
+=========  ===============  ===============
+lane       +0.724 ns        +13.8 ps
+block      +1.637 ns        +9.5 ps
+=========  ===============  ===============
+
+The sign-off command takes a third mode past its lock check, but its
+``sdc`` check fails such a mode because the locked limits give it no clock or
+port bars, so capture stays out of the sign-off configurations.
 
 Hand-off views
 ==============
@@ -474,7 +504,9 @@ for us to close or for the chip team to settle or accept as it stands.
 * The kit has no LVS deck and no antenna rules. LVS traced the layout's metal
   and vias to the cells' pins without extracting devices, and antennas were
   not checked.
-* Scan capture, with ``scan_mode`` at 1 and ``scan_en`` at 0, is not timed.
+* Scan capture is timed by our own check only (capture-1), and it holds the
+  test program to the input timing given under Scan. No ATPG was run and no
+  capture was simulated.
 * Two control mutants of the top (96 and 109, signoff-top-7) and one of the
   lane (109, signoff-lane-10) survive the bench. Their analysis is in the
   records of those runs.

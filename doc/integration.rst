@@ -480,12 +480,15 @@ Both levels are signed off (release-1). The items below remain, and each is
 for us to close or for the chip team to settle or accept as it stands.
 
 * The held reset check of the ``lane_reset`` test takes 50 or 51 trims after
-  a gain written to a lane held in reset. With one random initial state
-  (signoff-top-7) lane 3 gave 50, on the RTL as on both netlists, while the
-  AFE's trims still equalled the accumulators. The written gain is sent once
-  more after the reload only when it reaches the lane after the reload has
-  begun, and the interface leaves the reload's start cycle free. The cause is
-  reasoned from the RTL, not seen in a waveform.
+  a gain written to a lane held in reset, while the AFE's trims still equal
+  the accumulators. The 50 was reproduced on the RTL (11 of 248 held reset
+  cases) and traced cycle by cycle (held-reset-trace). When the buffer runs
+  again in the same cycle as the engine's offer, the written gain stays
+  pending and follows the reload as a 51st trim. One cycle later, the offer
+  is taken ahead of the reload's first word and dropped by the lane, and the
+  reload itself carries the written value. The interface leaves the reload's
+  start cycle free, so both counts are correct, and no write is lost or
+  reordered.
 * The top's VDD drop is 2.49% (17.4 mV) against its share of 2.5%, in the
   middle of lane 2 (signoff-top-7), where the partition's own power comes on
   top of the top's grid. With the partition's 0.14% (signoff-lane-10) the
@@ -507,9 +510,10 @@ for us to close or for the chip team to settle or accept as it stands.
 * Scan capture is timed by our own check only (capture-1), and it holds the
   test program to the input timing given under Scan. No ATPG was run and no
   capture was simulated.
-* Two control mutants of the top (96 and 109, signoff-top-7) and one of the
-  lane (109, signoff-lane-10) survive the bench. Their analysis is in the
-  records of those runs.
+* One control mutant of the top (96, mutants-2) and one of the lane (109,
+  signoff-lane-10) survive the bench, for the reasons in mutants-1. The
+  histogram run's offset check can be blind in some lanes, since it writes
+  offset 49 back to 0 while they are held (mutants-2).
 * The adapt run's skew check passes seeds 1 to 40, but the spread of its
   fitted slope (86.5% mean and 10.7 standard deviation against a bar of 50%)
   leaves about one failing draw in 1,500. Its gain check bottoms out at 0.78

@@ -476,7 +476,7 @@ the wrong corner and a LEF view that lacks a pin.
 Open items
 ==========
 
-Both levels are signed off (release-1). The items below remain, and each is
+Both levels are signed off (release-1, and release-1-0-1 for release 1.0.1). The items below remain, and each is
 for us to close or for the chip team to settle or accept as it stands.
 
 * The held reset check of the ``lane_reset`` test takes 50 or 51 trims after
@@ -522,6 +522,7 @@ for us to close or for the chip team to settle or accept as it stands.
   draw, while the sign-off's simulator does.
 * Saturation of a histogram count at 2^32 samples is out of reach in
   simulation and is not covered.
-* Continuous integration last ran in a fresh clone on commit ``c583816``,
-  release 1.0, where every step passed in 11 minutes 53 seconds (release-1).
-  Later commits change documents and run records only.
+* Continuous integration last ran in a fresh clone on commit ``e02a317``,
+  whose files equal those of release 1.0.1 but the runs table, and every
+  step passed in 24 minutes 53 seconds (release-1-0-1), over the 20 minutes
+  that it aims for. Later commits change documents and run records only.

@@ -93,3 +93,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL ties the top's scan outputs low"
+
+# Release 1.1 goals: block power and the grid's drop with margin under the top's 2.5% share
+[[goal]]
+figure = "power_mw"
+max = 172
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010

@@ -135,3 +135,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL ties scan_out low"
+
+# Release 1.1 goals: 10% under 1.0.1's 27.08 mW, the drop kept, and setup margin at SS
+[[goal]]
+figure = "power_mw"
+max = 24.4
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.5
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010

@@ -26,7 +26,8 @@ export FLOW_HOME PYTHON_EXE
 # Both are checked before any recipe runs, so that a wrong setting stops the run at once
 # rather than at the stage that reads it. The interpreter is checked only for goals that
 # merge a GDS.
-KIT_FREE_GOALS := afe-views case-afe-views case-bumps case-tools case-vt-slvt-heavy case-vt-truncated
+KIT_FREE_GOALS := afe-views case-afe-views case-bumps case-tools case-vt-slvt-heavy case-vt-truncated \
+  case-power-clock-as-logic case-power-truncated case-ir-short-row
 GDS_GOALS := gds %.gds signoff handoff %/manifest.csv
 GOALS := $(or $(MAKECMDGOALS),all)
 ifneq ($(filter-out $(KIT_FREE_GOALS),$(GOALS)),)

@@ -7,7 +7,7 @@
 CASES_DIR := tests/cases
 CASE_OUT := $(BUILD)/cases
 CASE_NAMES := vt-slvt-heavy vt-truncated placed-macros $(foreach level,$(LEVELS),floorplan-$(level)) bumps \
-  afe-views xcheck tools
+  afe-views xcheck tools power-clock-as-logic power-truncated ir-short-row
 
 # A case passes only when its check fails and the check's output matches every line of
 # the case's .expect file (extended regular expressions). A check that passes, stops early
@@ -84,5 +84,21 @@ case-xcheck:
 case-tools:
 	$(call expect_failure,tools,$(CASES_DIR)/tools/verilator.expect,\
 	  PATH=$$(sh $(CASES_DIR)/tools/path_without.sh $(MISSING_TOOL) $(abspath $(CASE_OUT))/path) /bin/sh tools/check_tools.sh)
+
+# power split: a report that counts the tree buffer as logic, and a table cut off in its last line
+POWER_CASE = python3 scripts/power_split.py $(CASES_DIR)/power_split/$(1).tsv \
+  --report $(CASES_DIR)/power_split/clock_as_logic.report.json \
+  --netlist $(CASES_DIR)/power_split/tiny.v --sdc $(CASES_DIR)/power_split/tiny.sdc
+case-power-clock-as-logic:
+	$(call expect_failure,power-clock-as-logic,$(CASES_DIR)/power_split/clock_as_logic.expect,$(call POWER_CASE,tiny))
+
+case-power-truncated:
+	$(call expect_failure,power-truncated,$(CASES_DIR)/power_split/truncated.expect,$(call POWER_CASE,truncated))
+
+# drop path: a current file with a short row
+case-ir-short-row:
+	$(call expect_failure,ir-short-row,$(CASES_DIR)/ir_path/short_row.expect,\
+	  python3 scripts/ir_path.py --drops $(CASES_DIR)/ir_path/drops --currents $(CASES_DIR)/ir_path/short_row.current.csv \
+	  --net VDD --layers "M1 M2" --start-layer M1 --at 1.0 1.0)
 
 .PHONY: check-cases $(addprefix case-,$(CASE_NAMES))

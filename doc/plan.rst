@@ -470,6 +470,215 @@ block flat, FF         +50.6       +288.3      +261.9      +176.9
 The partition alone has less slack than the block flat because its budgets
 carry the top's longest port buffer with room to spare (below).
 
+Clock gating
+------------
+
+The lane draws 27.09 mW at TT on the workload (run ``signoff-lane-10``):
+13.86 mW in its 7,354 flops, 9.47 mW in combinational cells and 3.77 mW in
+the clock network. Nearly all of a flop's power is internal power at its
+clock pin, which it pays on every edge whether its data moves or not. About
+2,750 lane flops hold their value for long stretches. The coefficients change
+only when an update arrives from the coefficient buffer, which happens in
+2.0% of lane cycles on the workload, and the thresholds only after an update
+of the DFE tap or the data level. Each word of the two continuous buffers is
+written once in 16 cycles. We give these groups gated clocks through the
+clock gate wrapper, with enables taken from the update and write logic that
+is already there. Every other lane register keeps the free clock.
+
+===============  ==============================  =====  ==========================  ===================  =======
+Group            Registers                       Flops  Enable                      Clears that open     Saving,
+                                                                                    the gate             mW
+===============  ==============================  =====  ==========================  ===================  =======
+coefficients     ``offset``, ``skew``, ``tap``,  832    ``update_valid``            lane reset           1.4
+                 ``dfe_tap``, ``level``
+thresholds       ``bound``, ``unreachable``      132    ``threshold_load``          lane reset, and the  0.2
+                                                                                    cycle after it
+decision words   ``storage_q`` of the decision   800    ``write_enable`` with the   none (no reset)      1.2
+                 buffer, one gate per word              write pointer at the word
+record words     ``storage_q`` of the record     992    the same                    none (no reset)      1.5
+                 buffer, one gate per word
+total                                            2,756                                                   4.4
+===============  ==============================  =====  ==========================  ===================  =======
+
+The savings are estimates from the per-instance power report of
+``signoff-lane-10``. Each counts the group's own flops (1.07, 0.17, 0.99 and
+1.23 mW) and the share of the leaf clock buffers that drive them (0.38, 0.06,
+0.37 and 0.45 mW), scaled by the share of cycles in which the gate is shut
+(98%, nearly all, and 15 in 16), less about 2 uW for each of the 34 gates,
+whose clock pins still toggle every cycle. The rebuilt trees and the data
+that still reaches a stopped flop's D pin will move these figures. The 4.4 mW
+would bring the lane to about 22.7 mW, 16% less than now and under the
+release's goal of 24.4 mW. Four lanes would give the block about 17.7 mW,
+more than the 13.3 mW that its goal of 172 mW asks of 185.31 mW (run
+``signoff-top-7``).
+
+Enables and clears
+~~~~~~~~~~~~~~~~~~
+
+A gate can replace an enable only if every change of its registers falls in
+a cycle in which the gate is open, and every clear of them opens it. Each
+group meets that as follows.
+
+* The coefficient registers change only on a lane reset or an update. The
+  wrapper's reset input opens the gate for the first, and the enable is
+  ``update_valid``, straight from its flop in the coefficient buffer. A core
+  reset alone leaves these registers as they are, and ``coef_rst`` acts only
+  on ``waiting``, so no clear is lost behind the gate.
+* The thresholds are computed every cycle and follow ``dfe_tap`` and
+  ``level`` one cycle later. Gated on ``update_valid`` they would keep the
+  thresholds of the old tap and level. Their gate opens on
+  ``threshold_load``, a flop on the free lane clock that is set by a lane
+  reset and by an update of index 154 or 155. It opens the gate in the cycle
+  after either register has changed, and in the first cycle after a lane
+  reset.
+* A storage word has no reset. The gate of word i opens when
+  ``write_enable`` is high and the low four bits of the write pointer are i,
+  which is exactly when the word was written before, so the write data goes
+  to the flops without a multiplexer. These gates have their reset input
+  tied low, because the pointers alone decide which words are read. The
+  pointers are cleared by ``lane_clear`` and ``core_clear`` after a reset of
+  either side, a slip or a ``recenter``, and they keep the free clock, so
+  these clears act as before.
+
+The registers below keep the free clock.
+
+========================================  ==============================================================
+Registers                                 Reason
+========================================  ==============================================================
+``waiting``                               set by ``coef_rst`` as well as by the lane reset
+``trim_valid``                            a one-cycle strobe, which behind the update's gate would stay
+                                          high and send a trim every cycle until the next update
+``trim_index``, ``trim_value``, ``pe``,   port registers
+``sample_fall``, ``odd_fall``
+coefficient buffer                        pointers cleared by ``core_clear`` and ``lane_clear``, storage
+                                          words that take ``coef_data`` from the port (see below), and
+                                          ``update_valid_q`` and ``update_data_q``, 17 flops of about
+                                          0.02 mW
+pointers, Gray registers, synchronizers   cleared by restarts and resets, and the launch and capture
+and reset handshakes of every buffer      flops of the 24 Gray buses
+``read_data_q`` of both buffers           port registers, loaded every core cycle while running
+the datapath pipeline                     a new word in every stage every cycle
+========================================  ==============================================================
+
+The wrapper opens its gate while its reset input is high, so the coefficients
+and thresholds take their reset as before, and the minimum reset length of
+16 cycles, which counts one gated edge, stands. After a lane reset the
+coefficient buffer delivers no update for several cycles, because its lane
+side holds until the core side has seen the reset. An update in the first
+cycle after the reset would still be taken, since the gate latches
+``update_valid`` in the low phase of that cycle, just as the enable
+multiplexer took it before, and the lane datapath testbench drives one
+there.
+
+Port registers and the mean arrival
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Port registers stay on ungated branches. The sample capture flops sit 41.6 ps
+after the mean clock arrival of the lane tree at SS (run
+``signoff-lane-10``), against sign-off's 47 ps, and sign-off holds them to
+that mean. The gated flops are 39% of the tree's 7,026 sinks, so branches
+that reach them 14 ps earlier than the rest on average would move the mean
+5.5 ps earlier and fail the capture flops. The gated branches must therefore
+arrive no earlier than the ungated flops on average. The mean is read after
+the trees are built, and where the gated flops pull it earlier, their
+branches get a delay buffer after the gate. The capture flops are not moved
+earlier instead, because that costs sample setup slack one for one.
+
+Enable timing
+~~~~~~~~~~~~~
+
+An ICG latches its enable while the clock is low and closes at the rising
+edge, so an enable has the whole cycle, less the gate's setup and the lead
+of the gate's clock pin over the flops that launch the enable. The gate
+stands a tree level or so above its flops. At SS that leaves 941 ps less
+28 ps of uncertainty, about 75 ps of setup (the kit's ICG at tree slews) and
+up to 100 ps of lead, about 740 ps. The longest enable, a storage word's,
+passes the five-bit full compare of the write pointers, the write condition
+and a four-bit word decode, about ten cells. The coefficient and threshold
+enables come straight from flops. Hold at the gate gains the same lead, and
+it is repaired with every other path in both modes.
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+The lane tree measured 285.2 ps of insertion and 42.3 ps of skew at SS (run
+``checks-7``), against 350 ps and 80 ps. The tree builder balances the
+branches behind gates against the rest of the tree to its skew target of
+40 ps, so the gated flops are aimed at the same arrival as the others. A gate
+takes about 40 to 60 ps at SS and drives at most 46 fF, so its flops hang on
+tree buffers behind it, and the coefficient gate, whose 832 flops spread over
+the width of the datapath, gets a subtree of about 20 leaf buffers. The
+clock check reads the gated flops like any other register, and 65 ps of
+insertion remain should balancing fall short.
+
+A storage word is read across the crossing at least two read cycles after
+its pointer is launched, and the path is bounded at 700 ps like every other
+crossing path. Its gated clock can come up to the tree's skew after the
+pointer's, which that margin covers. The pointers and their synchronizers
+keep the free clock, so the 24 Gray buses are launched and captured as
+before.
+
+Gates in scan
+~~~~~~~~~~~~~
+
+Gated flops stay in their chains. A gated branch belongs to the tree of its
+root, so its flops are stitched by location with the other flops of that
+tree, and the chain counts do not change. Every gate has ``scan_en`` on its
+test enable, which holds it open in shift mode, so each flop still moves one
+place per shift. In capture ``scan_en`` is 0 and each gate follows its
+enable, so a gated flop captures only where the loaded pattern opens its
+gate. The timer passes no clock through a gate whose test enable is held at
+1, so the shift timing of the gated flops comes from the flat timing script,
+which frees ``scan_en`` in that mode as it does for the top's gates. The
+scan capture check takes a gate's enable as a path class of its own (run
+``capture-1``).
+
+Tests
+~~~~~
+
+The locked testbench runs unchanged. The cases above are covered as follows.
+
+=======================================  ================================================================
+Case                                     Test
+=======================================  ================================================================
+core reset alone                         ``test=core_reset``, the core reset of the lane datapath
+                                         testbench (the lane keeps its coefficients and waits), and the
+                                         core resets of the lane buffer testbench
+lane reset alone, and an update in its   ``test=lane_reset``, and the lane reset of the lane datapath
+first cycle after                        testbench with an update in its first cycle after
+slip and ``recenter``                    ``test=wander``, and the overflow, underflow and ``recenter``
+                                         of the lane buffer testbench, which checks every word read
+thresholds after a tap or level update   the single updates of index 154 and 155 in the lane datapath
+                                         testbench, whose decisions a stale threshold would change
+trim strobe                              the lane datapath testbench, which checks ``trim_valid`` in
+                                         every cycle
+=======================================  ================================================================
+
+Other changes
+~~~~~~~~~~~~~
+
+The storage words lose their enable multiplexers (1,792 cells) with their
+gates. That is about 230 um2, 4% of the lane's synthesized cell area, so the
+starting utilization falls by about two points, and the outline is derived
+again by the floorplan's rule if synthesis confirms it. The report supports
+the changes below as well. They are optional and are made only if the groups
+above fall short.
+
+* The coefficient buffer's storage (128 flops on ``core_clk``, about 0.2 mW)
+  could be gated on ``accept``. Its words take ``coef_data`` straight from
+  the port, so they are port registers of the core tree, and the enable
+  would come from ``coef_valid``, which arrives 613 ps after the mean clock
+  and leaves about 300 ps, less the gate's setup and lead.
+* The corrected samples' delay line (``delayed`` in the lane core, 1,250
+  flops and 2.75 mW, the largest group) could become a five-entry store in
+  which each entry is written once in five cycles behind its own gate and
+  read through a five-way selector. That would save an estimated 1.5 to
+  2 mW after the selector's own power. It changes the datapath and not only
+  its clocking, so it would need a review of its own.
+* Operand isolation is not proposed. Every arithmetic unit of the lane takes
+  a new word every cycle, and the threshold arithmetic, whose inputs move
+  only on an update, already draws no switching power between updates.
+
 Port budgets
 ============
 
@@ -588,16 +797,19 @@ Resets
 
 Each reset is synchronized in its own domain and used synchronously, because
 the kit's scan flops have no reset pin. The clock gate wrapper opens its gate
-during reset, so gated flops are reset too. The minimum length of every reset
-and what it clears are in ``interface.rst``.
+during reset, so gated flops are reset too. The storage words of the
+continuous buffers have no reset, and their gates take none. The minimum
+length of every reset and what it clears are in ``interface.rst``.
 
 RTL freeze
 ==========
 
-The RTL is frozen as of commit ``a1d2f0c``, the last change to ``rtl/``.
-Both levels had then been routed and run through a whole sign-off, the
-review findings R1 to R12 and C1 to C6 had their tests, and the top's model
-found no disagreement with the RTL. From here on every change to ``rtl/``
-names, in its commit message, the report, review finding or failing test
-that calls for it. Continuous integration counts line and branch coverage at
-both levels from the freeze on (90% each).
+The RTL is frozen as of commit ``a1d2f0c``, the last change to ``rtl/``. Both
+levels had then been routed and run through a whole sign-off, the review
+findings R1 to R12 and C1 to C6 had their tests, and the top's model found no
+disagreement with the RTL. From here on every change to ``rtl/`` names, in its
+commit message, the report, review finding or failing test that calls for it.
+Release 1.1 changes the lane's clocking for power alone (Clock gating above),
+with the power report of ``signoff-lane-10`` as the reason. Continuous
+integration counts line and branch coverage at both levels from the freeze on
+(90% each).

@@ -51,6 +51,10 @@ OPENROAD_EXE ?= $(shell command -v $(PNR_TOOL))
 SIM = $(SIM_TOOL) sim
 SIM_VERILATE = $(SIM_TOOL) verilate
 
+# options of $(SIM) that start every instance of one module from random two-state values,
+# with @SEED@ and @MODULE@ filled in by the caller
+SIM_RANDOM_START = --two-state=random:@SEED@ --two-state-module @MODULE@
+
 # gate-level simulation of a netlist from X, with the kit's cell models on -v lines:
 #   $(GATE_SIM) -f FILE_LIST --top TB --seed N
 # No delays are annotated, so the models' specify blocks are left out.

@@ -12,6 +12,7 @@
     "rtl/lane/rxdsp_lane.sv",
     "rtl/lane/rxdsp_lane_coef.sv",
     "rtl/lane/rxdsp_lane_coef_fifo.sv",
+    "rtl/lane/rxdsp_lane_coef_group.sv",
     "rtl/lane/rxdsp_lane_core.sv",
     "rtl/lane/rxdsp_lane_csa.sv",
     "rtl/lane/rxdsp_lane_dfe.sv",

@@ -73,6 +73,7 @@ module rxdsp_lane
     .clk          (lane_clock),
     .rst          (lane_rst),
     .coef_rst     (coef_rst),
+    .scan_en      (scan_en),
     .sample       (sample),
     .sample_odd   (sample_odd),
     .pe           (pe),
@@ -95,6 +96,7 @@ module rxdsp_lane
     .core_clk       (core_clock),
     .core_rst       (core_rst),
     .recenter       (recenter),
+    .scan_en        (scan_en),
     .dec_data       (dec_data),
     .dec_valid      (dec_valid),
     .err_data       (err_data),
@@ -117,8 +119,8 @@ module rxdsp_lane
     .update_data   (update_data)
   );
 
-  // Chains are stitched in the layout, so the RTL leaves scan_in unread and
-  // scan_en has no clock gate to drive in this partition.
+  // Chains are stitched in the layout, so the RTL leaves scan_in unread. scan_en
+  // only holds the clock gates open in shift.
   assign scan_out = '0;
 
 endmodule

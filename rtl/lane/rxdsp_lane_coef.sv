@@ -1,10 +1,16 @@
-// Lane coefficient registers, reload wait and gain trims
+// Lane coefficient registers, slicer thresholds, reload wait and gain trims.
+// The coefficients sit in groups of at most ten words, each behind a clock
+// gate that opens only for an update of its own indices or a lane reset. The
+// thresholds have a gate of their own, which opens in the cycle after the DFE
+// tap or the data level is written and in the first cycle after a reset. The
+// wait flag and the trim port registers keep the free clock.
 module rxdsp_lane_coef
   import rxdsp_pkg::*;
 (
   input  logic clk,
   input  logic rst,
   input  logic coef_rst,
+  input  logic scan_en,
   input  logic update_valid,
   input  logic [UPDATE_BITS-1:0] update_data,
   output logic [SUBCONVERTERS-1:0][COEF_BITS-1:0] offset,
@@ -28,44 +34,92 @@ module rxdsp_lane_coef
   assign value = update_data[7:0];
   assign gain_update = update_valid && index >= 8'(INDEX_GAIN) && index < 8'(INDEX_SKEW);
 
-  // offsets and skews
-  always_ff @(posedge clk) begin
-    for (int n = 0; n < SUBCONVERTERS; n++) begin
-      if (rst) begin
-        offset[n] <= '0;
-        skew[n] <= '0;
-      end else if (update_valid) begin
-        if (index == 8'(INDEX_OFFSET + n)) begin
-          offset[n] <= value;
-        end
-        if (index == 8'(INDEX_SKEW + n)) begin
-          skew[n] <= value;
-        end
-      end
-    end
+  // offsets and skews, ten words to a gate
+  localparam int GROUP_WORDS = 10;
+  localparam int SUBCONVERTER_GROUPS = SUBCONVERTERS / GROUP_WORDS;
+
+  for (genvar g = 0; g < SUBCONVERTER_GROUPS; g++) begin : g_offset
+    rxdsp_lane_coef_group #(
+      .FIRST (INDEX_OFFSET + GROUP_WORDS * g),
+      .WORDS (GROUP_WORDS)
+    ) u_group (
+      .clk          (clk),
+      .rst          (rst),
+      .scan_en      (scan_en),
+      .update_valid (update_valid),
+      .index        (index),
+      .value        (value),
+      .write        (),
+      .word         (offset[GROUP_WORDS * g +: GROUP_WORDS])
+    );
   end
 
-  // equalizer taps, DFE tap and data level
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < FFE_TAPS; j++) begin
-      if (rst) begin
-        tap[j] <= (j == 1) ? MAIN_TAP_RESET : '0;
-      end else if (update_valid && index == 8'(INDEX_TAP + j)) begin
-        tap[j] <= value;
-      end
-    end
-    if (rst) begin
-      dfe_tap <= '0;
-      level <= LEVEL_RESET;
-    end else if (update_valid) begin
-      if (index == 8'(INDEX_DFE)) begin
-        dfe_tap <= value;
-      end
-      if (index == 8'(INDEX_LEVEL)) begin
-        level <= value;
-      end
-    end
+  for (genvar g = 0; g < SUBCONVERTER_GROUPS; g++) begin : g_skew
+    rxdsp_lane_coef_group #(
+      .FIRST (INDEX_SKEW + GROUP_WORDS * g),
+      .WORDS (GROUP_WORDS)
+    ) u_group (
+      .clk          (clk),
+      .rst          (rst),
+      .scan_en      (scan_en),
+      .update_valid (update_valid),
+      .index        (index),
+      .value        (value),
+      .write        (),
+      .word         (skew[GROUP_WORDS * g +: GROUP_WORDS])
+    );
   end
+
+  // equalizer taps, a gate each
+  for (genvar j = 0; j < FFE_TAPS; j++) begin : g_tap
+    rxdsp_lane_coef_group #(
+      .FIRST       (INDEX_TAP + j),
+      .WORDS       (1),
+      .RESET_VALUE ((j == 1) ? MAIN_TAP_RESET : '0)
+    ) u_group (
+      .clk          (clk),
+      .rst          (rst),
+      .scan_en      (scan_en),
+      .update_valid (update_valid),
+      .index        (index),
+      .value        (value),
+      .write        (),
+      .word         (tap[j])
+    );
+  end
+
+  // DFE tap and data level
+  logic dfe_write;
+  logic level_write;
+
+  rxdsp_lane_coef_group #(
+    .FIRST (INDEX_DFE),
+    .WORDS (1)
+  ) u_dfe_tap (
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .update_valid (update_valid),
+    .index        (index),
+    .value        (value),
+    .write        (dfe_write),
+    .word         (dfe_tap)
+  );
+
+  rxdsp_lane_coef_group #(
+    .FIRST       (INDEX_LEVEL),
+    .WORDS       (1),
+    .RESET_VALUE (LEVEL_RESET)
+  ) u_level (
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .update_valid (update_valid),
+    .index        (index),
+    .value        (value),
+    .write        (level_write),
+    .word         (level)
+  );
 
   // reload wait
   always_ff @(posedge clk) begin
@@ -91,12 +145,36 @@ module rxdsp_lane_coef
     end
   end
 
+  // threshold load
+  // The thresholds are computed from the DFE tap and data level registers,
+  // so they must be clocked in the cycle after either is written, not in the
+  // cycle of the update. A reset sets the flag, which covers the first cycle
+  // after it.
+  logic threshold_load;
+  logic threshold_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      threshold_load <= 1'b1;
+    end else begin
+      threshold_load <= dfe_write | level_write;
+    end
+  end
+
+  rxdsp_clock_gate u_threshold_gate (
+    .clk       (clk),
+    .enable    (threshold_load),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .gated_clk (threshold_clk)
+  );
+
   // slicer thresholds
   // Each threshold is kept as the least equalized sample above it, clamped
   // to the 10-bit range of that sample, and a flag for thresholds that no
   // sample exceeds. The slicer then compares 10 bits instead of 11. The
   // values lag the DFE tap and data level by one cycle.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge threshold_clk) begin
     for (int p = 0; p < 4; p++) begin
       for (int l = 0; l < 3; l++) begin
         logic signed [11:0] above;

@@ -2,13 +2,14 @@
 // One sample word enters every lane cycle and passes twelve register stages
 // to the phase error output. The decisions leave after stage 9 and the error
 // record after stage 11. The coefficient registers are written only by
-// updates from the coefficient buffer.
+// updates from the coefficient buffer, on gated clocks.
 module rxdsp_lane_core
   import rxdsp_pkg::*;
 (
   input  logic clk,
   input  logic rst,
   input  logic coef_rst,
+  input  logic scan_en,
   input  logic [WORD_BITS-1:0] sample,
   input  logic sample_odd,
   output logic [PE_BITS-1:0] pe,
@@ -35,6 +36,7 @@ module rxdsp_lane_core
     .clk(clk),
     .rst(rst),
     .coef_rst(coef_rst),
+    .scan_en(scan_en),
     .update_valid(update_valid),
     .update_data(update_data),
     .offset(offset),

@@ -7,6 +7,7 @@ module rxdsp_lane_stream_buffer #(
   input  logic             write_enable,
   input  logic [WIDTH-1:0] write_data,
   output logic             write_full,
+  input  logic             scan_en,
   input  logic             read_clk,
   input  logic             read_clear,
   input  logic             read_enable,
@@ -15,7 +16,7 @@ module rxdsp_lane_stream_buffer #(
   output logic [4:0]       read_written
 );
 
-  logic [WIDTH-1:0] storage_q [16];
+  logic [WIDTH-1:0] words [16];
 
   logic [4:0] write_count_q;
   logic [4:0] write_count_next;
@@ -43,10 +44,30 @@ module rxdsp_lane_stream_buffer #(
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (write_enable) begin
-      storage_q[write_count_q[3:0]] <= write_data;
+  // storage, one clock gate a word
+  // A word's gate opens only in the cycle that writes it, so the word needs no
+  // enable. The words have no reset, because the pointers alone decide what
+  // is read, so their gates take none either.
+  for (genvar i = 0; i < 16; i++) begin : g_word
+    logic clock_enable;
+    logic gated_clk;
+    logic [WIDTH-1:0] storage_q;
+
+    assign clock_enable = write_enable & (write_count_q[3:0] == 4'(i));
+
+    rxdsp_clock_gate u_clock_gate (
+      .clk       (write_clk),
+      .enable    (clock_enable),
+      .rst       (1'b0),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      storage_q <= write_data;
     end
+
+    assign words[i] = storage_q;
   end
 
   rxdsp_sync #(.WIDTH(5)) u_read_sync (
@@ -75,7 +96,7 @@ module rxdsp_lane_stream_buffer #(
   // synchronizer of its own.
   always_ff @(posedge read_clk) begin
     if (read_enable) begin
-      read_data_q <= storage_q[read_count_q[3:0]];
+      read_data_q <= words[read_count_q[3:0]];
     end
   end
 

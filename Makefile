@@ -10,6 +10,7 @@
 #   make handoff              GDS, LEF, Liberty, netlists, SPEF, SDC and pin order in build/handoff
 #   make pins                 pin order files for integration
 #   make check-cases          the project's checks on their bad inputs in tests/cases
+#   make lane-tests           the lane's unit testbenches
 #
 # A stage is redone when the content of one of its inputs changes: each stage keeps a
 # list of its inputs' hashes, which is rewritten only when it differs.
@@ -211,16 +212,18 @@ signoff: gds layout_picture
 	exit $$status
 
 # the project's own checks of what the sign-off command does not measure, and their bad inputs
-SIGNOFF_SCRIPTS ?= $(foreach level,$(LEVELS),vt-share-$(level) $(level).check) xcheck scan-shift afe-views check-bumps \
-  check-tests scan-shift-tests handoff-test check-cases capture-timing capture-tests
+SIGNOFF_SCRIPTS ?= $(foreach level,$(LEVELS),vt-share-$(level) $(level).check) xcheck lane-tests scan-shift afe-views \
+  check-bumps check-tests scan-shift-tests handoff-test check-cases capture-timing capture-tests
 signoff-scripts: $(SIGNOFF_SCRIPTS)
 $(foreach level,$(LEVELS),vt-share-$(level)): vt-share-%: $(BUILD)/%/6_final.def
 	python3 scripts/check_vt_share.py $<
 xcheck:
 	sh scripts/run_xcheck.sh
+lane-tests:
+	sh scripts/run_lane_tests.sh
 afe-views:
 	sh tests/afe/check_afe_views.sh
-.PHONY: xcheck afe-views $(foreach level,$(LEVELS),vt-share-$(level))
+.PHONY: xcheck lane-tests afe-views $(foreach level,$(LEVELS),vt-share-$(level))
 
 # hand-off to chip integration
 include flow/handoff.mk

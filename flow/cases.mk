@@ -7,7 +7,7 @@
 CASES_DIR := tests/cases
 CASE_OUT := $(BUILD)/cases
 CASE_NAMES := vt-slvt-heavy vt-truncated placed-macros $(foreach level,$(LEVELS),floorplan-$(level)) bumps \
-  afe-views xcheck tools
+  afe-views xcheck lane-tests tools
 
 # A case passes only when its check fails and the check's output matches every line of
 # the case's .expect file (extended regular expressions). A check that passes, stops early
@@ -34,6 +34,7 @@ FLOORPLAN_EDIT_rxdsp := $(CASES_DIR)/floorplan/rxdsp.sed
 BUMPS_EDIT := $(CASES_DIR)/bumps/moved_bump.sed
 AFE_EDIT := $(CASES_DIR)/afe/pe_capacitance.sed
 XCHECK_EDIT := $(CASES_DIR)/xcheck/no_reset.sed
+LANE_TESTS_EDIT := $(CASES_DIR)/lane_tests/open_gates.sed
 MISSING_TOOL := verilator
 
 check-cases: $(addprefix case-,$(CASE_NAMES))
@@ -79,6 +80,17 @@ case-xcheck:
 	$(call expect_failure,xcheck,$(CASES_DIR)/xcheck/no_reset.expect,\
 	  SIM='$(SIM)' XCHECK_OUT=$(abspath $(XCHECK_CASE))/out sh $(XCHECK_CASE)/tree/scripts/run_xcheck.sh; \
 	  status=$$?; cat $(XCHECK_CASE)/out/*.log; exit $$status)
+
+# Lane unit testbenches: a copy of the RTL with one gate of each kind held open.
+LANE_TESTS_CASE := $(CASE_OUT)/lane_tests
+case-lane-tests:
+	@rm -rf $(LANE_TESTS_CASE) && mkdir -p $(LANE_TESTS_CASE)/tree && cp -r rtl $(LANE_TESTS_CASE)/tree/ && \
+	  sed -i -f $(LANE_TESTS_EDIT) $(LANE_TESTS_CASE)/tree/rtl/lane/rxdsp_lane_coef_group.sv \
+	    $(LANE_TESTS_CASE)/tree/rtl/lane/rxdsp_lane_stream_buffer.sv && \
+	  ln -s $(CURDIR)/scripts $(CURDIR)/tests $(CURDIR)/tools $(LANE_TESTS_CASE)/tree/
+	$(call expect_failure,lane-tests,$(CASES_DIR)/lane_tests/open_gates.expect,\
+	  SIM='$(SIM)' SIM_RANDOM_START='$(SIM_RANDOM_START)' LANE_TESTS_OUT=$(abspath $(LANE_TESTS_CASE))/out \
+	  sh $(LANE_TESTS_CASE)/tree/scripts/run_lane_tests.sh; status=$$?; cat $(LANE_TESTS_CASE)/out/*.log; exit $$status)
 
 # tool check: a search path without one of the tools
 case-tools:

@@ -22,7 +22,7 @@ ci:
 	  ci-function ci-lane ci-top
 
 # Line and branch coverage counts from RTL freeze on.
-ci-function: ci-function-top ci-function-lane
+ci-function: ci-function-top ci-function-lane lane-tests
 
 ci-function-top:
 	signoff run signoff/rxdsp.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)/ci.rxdsp.function -j $(CI_TOP_CORES)

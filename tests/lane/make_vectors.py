@@ -73,10 +73,9 @@ def build_rows(rng, taps):
         odd ^= 1
         return current, samples
 
-    def cycle(rst=0, coef_rst=0, rate=0.85):
+    def cycle(rst=0, coef_rst=0, rate=0.85, update=None):
         current, samples = word()
-        update = None
-        if pending and not rst and not coef_rst and rng.random() < rate:
+        if update is None and pending and not rst and not coef_rst and rng.random() < rate:
             update = pending.pop(0)
         rows.append({'rst': rst, 'coef_rst': coef_rst, 'odd': current,
                      'samples': samples, 'update': update})
@@ -123,6 +122,28 @@ def build_rows(rng, taps):
     full_range[0] = True
     for _ in range(420):
         cycle()
+
+    # A lane reset that starts in the cycle of an update (the buffer's output
+    # register can still hold one then) or in the cycle after it, when the
+    # thresholds follow a new DFE tap or level. Each reset is at its minimum
+    # length and is followed by an update in its first cycle after, then by
+    # back-to-back updates of the DFE tap and level.
+    full_range[0] = False
+    for index, start in [(154, 0), (154, 1), (155, 0), (155, 1), (3, 0), (126, 1), (150, 0), (151, 1)]:
+        for _ in range(rng.randint(6, 12)):
+            cycle(rate=0.0)
+        value = rng.randint(0, 255)
+        if start:
+            cycle(update=(index << 8) | value)
+        for k in range(RESET_CYCLES):
+            cycle(rst=1, coef_rst=1, update=(index << 8) | value if k == 0 and not start else None)
+        cycle(update=(155 << 8) | rng.randint(24, 34))
+        for _ in range(rng.randint(2, 5)):
+            cycle(rate=0.0)
+        cycle(update=(154 << 8) | rng.randint(2, 12))
+        cycle(update=(155 << 8) | rng.randint(24, 34))
+        for _ in range(12):
+            cycle(rate=0.0)
     return rows
 
 

@@ -42,6 +42,7 @@ module rxdsp_lane_buffers_tb;
   logic [DEC_BITS-1:0]    dec_word;
   logic [RECORD_BITS-1:0] record;
   logic                   recenter = 1'b0;
+  logic                   scan_en = 1'b0;
   logic [DEC_BITS-1:0]    dec_data;
   logic                   dec_valid;
   logic [RECORD_BITS-1:0] err_data;
@@ -76,6 +77,7 @@ module rxdsp_lane_buffers_tb;
     .core_clk       (core_clk),
     .core_rst       (core_rst),
     .recenter       (recenter),
+    .scan_en        (scan_en),
     .dec_data       (dec_data),
     .dec_valid      (dec_valid),
     .err_data       (err_data),
@@ -106,9 +108,60 @@ module rxdsp_lane_buffers_tb;
     checks++;
     if (!condition) begin
       failures++;
-      $display("%t FAIL %s", $realtime, message);
+      if (failures <= 20) begin
+        $display("%t FAIL %s", $realtime, message);
+      end
     end
   endfunction
+
+  // storage word gates
+  // The gate of word i must pass an edge exactly when the lane side writes
+  // and its write pointer is at i. Which gates are due is taken at each
+  // rising lane edge, and the edges that they passed are compared at the
+  // falling edge.
+  wire [15:0] decision_gate_clk;
+  wire [15:0] record_gate_clk;
+  int         decision_gate_edges [16];
+  int         record_gate_edges [16];
+  bit [15:0]  decision_gate_due = '0;
+  bit [15:0]  record_gate_due = '0;
+  bit         gates_armed = 1'b0;
+
+  for (genvar i = 0; i < 16; i++) begin : g_word_gate
+    assign decision_gate_clk[i] = u_stream.u_decision.g_word[i].gated_clk;
+    assign record_gate_clk[i] = u_stream.u_record.g_word[i].gated_clk;
+
+    always @(posedge decision_gate_clk[i]) begin
+      decision_gate_edges[i]++;
+    end
+
+    always @(posedge record_gate_clk[i]) begin
+      record_gate_edges[i]++;
+    end
+  end
+
+  always @(posedge lane_clk) begin
+    for (int i = 0; i < 16; i++) begin
+      decision_gate_due[i] = u_stream.lane_write && u_stream.u_decision.write_count_q[3:0] == 4'(i);
+      record_gate_due[i] = u_stream.lane_write && u_stream.u_record.write_count_q[3:0] == 4'(i);
+    end
+    gates_armed = checking;
+  end
+
+  always @(negedge lane_clk) begin
+    if (gates_armed) begin
+      for (int i = 0; i < 16; i++) begin
+        check(decision_gate_edges[i] == int'(decision_gate_due[i]),
+              $sformatf("decision word %0d gate passed %0d edges, expected %0d", i, decision_gate_edges[i], decision_gate_due[i]));
+        check(record_gate_edges[i] == int'(record_gate_due[i]),
+              $sformatf("record word %0d gate passed %0d edges, expected %0d", i, record_gate_edges[i], record_gate_due[i]));
+      end
+    end
+    for (int i = 0; i < 16; i++) begin
+      decision_gate_edges[i] = 0;
+      record_gate_edges[i] = 0;
+    end
+  end
 
   // lane words
   // Every lane cycle offers the lane cycle count, so the core side can tell
@@ -191,6 +244,7 @@ module rxdsp_lane_buffers_tb;
   int          coef_rate = 50;
   bit          coef_enable = 1'b0;
   bit          send_done = 1'b0;
+  bit          send_one = 1'b0;
   logic [13:0] sequence_number = '0;
   int          accepted = 0;
   int          delivered = 0;
@@ -209,10 +263,11 @@ module rxdsp_lane_buffers_tb;
         coef_valid <= 1'b1;
         coef_data <= DONE_UPDATE;
         send_done = 1'b0;
-      end else if (coef_enable && ($urandom_range(99) < coef_rate)) begin
+      end else if (send_one || (coef_enable && ($urandom_range(99) < coef_rate))) begin
         coef_valid <= 1'b1;
         coef_data <= {2'b00, sequence_number};
         sequence_number = sequence_number + 14'd1;
+        send_one = 1'b0;
       end else begin
         coef_valid <= 1'b0;
       end
@@ -220,10 +275,16 @@ module rxdsp_lane_buffers_tb;
   end
 
   // coefficient monitor
+  // An update already in the lane side's output register can still be
+  // delivered in the first cycle of a lane reset, never later in it.
+  logic lane_rst_before = 1'b0;
+
   always @(posedge lane_clk) begin
     if (checking) begin
       check(!$isunknown({update_valid, lane_stopped}), "lane side control output unknown");
+      check(!(update_valid && lane_rst && lane_rst_before), "update delivered after the first cycle of a lane reset");
     end
+    lane_rst_before <= lane_rst;
     if (checking && update_valid) begin
       delivered++;
       while (expected.size() > 0 && expected[0].data != update_data) begin
@@ -239,7 +300,8 @@ module rxdsp_lane_buffers_tb;
 
   // reset checker
   // From 8 cycles after a reset pin falls until it rises, the coefficient
-  // buffer must refuse updates and show a pending reload.
+  // buffer must refuse updates, and status_reload stays low until the buffer
+  // runs again.
   int lane_reset_age = -1;
   int core_reset_age = -1;
 
@@ -248,7 +310,7 @@ module rxdsp_lane_buffers_tb;
     lane_reset_age = lane_rst_n ? -1 : lane_reset_age + 1;
     if (core_reset_age >= 8 || lane_reset_age >= 8) begin
       check(!coef_ready, "coef_ready high during reset");
-      check(status_reload, "status_reload low during reset");
+      check(!status_reload, "status_reload high during reset");
       check(!dec_valid, "reading during reset");
       check(lane_stopped, "lane side running during reset");
     end
@@ -392,6 +454,43 @@ module rxdsp_lane_buffers_tb;
       core_cycles(60);
       check(slips == slips_before, "reset reported a slip");
       check(starts == starts_before + 1, "reset did not restart the buffers");
+    end
+    lane_period = PERIOD;
+
+    // a lane reset in each cycle of an update's path
+    // One update is sent alone, and the lane reset pin falls from six core
+    // cycles before the update is offered to six after it. With the three
+    // cycles of the reset synchronizer this starts the reset in every cycle
+    // from before the core side writes the update, through the pointer's
+    // crossing, to the cycle in which the lane delivers it and the one after.
+    // The reset is at its minimum length, and updates offered from its end on
+    // must all arrive.
+    coef_enable = 1'b0;
+    lane_period = PERIOD - 0.37;
+    for (int shift = -6; shift <= 6; shift++) begin
+      starts_before = starts;
+      core_cycles(30);
+      check(expected.size() == 0, "updates pending before the reset sweep");
+      stop_allowed = 1'b1;
+      if (shift < 0) begin
+        lane_rst_n = 1'b0;
+        core_cycles(-shift);
+        send_one = 1'b1;
+        core_cycles(RESET_CYCLES + shift);
+      end else begin
+        send_one = 1'b1;
+        core_cycles(shift);
+        lane_rst_n = 1'b0;
+        core_cycles(RESET_CYCLES);
+      end
+      #1;
+      lane_rst_n = 1'b1;
+      epoch++;
+      wait_running();
+      reload();
+      send_one = 1'b1;
+      core_cycles(40);
+      check(starts == starts_before + 1, "lane reset did not restart the buffers");
     end
     lane_period = PERIOD;
 

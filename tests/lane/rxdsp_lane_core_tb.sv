@@ -15,6 +15,7 @@ module rxdsp_lane_core_tb;
   logic clk = 1'b1;
   logic rst;
   logic coef_rst;
+  logic scan_en = 1'b0;
   logic [WORD_BITS-1:0] sample;
   logic sample_odd;
   logic [PE_BITS-1:0] pe;
@@ -33,6 +34,7 @@ module rxdsp_lane_core_tb;
     .clk(clk),
     .rst(rst),
     .coef_rst(coef_rst),
+    .scan_en(scan_en),
     .sample(sample),
     .sample_odd(sample_odd),
     .pe(pe),
@@ -45,6 +47,104 @@ module rxdsp_lane_core_tb;
     .dec_word(dec_word),
     .record(record)
   );
+
+  // clock gates
+  // Each coefficient gate must pass exactly the edges of a lane reset and of
+  // an update of its own indices, and the threshold gate exactly those of a
+  // reset and of threshold_load. threshold_load must follow a reset or a write
+  // of the DFE tap or the data level by one cycle. The bench works out at each
+  // rising edge which gates are due, from the inputs and threshold_load ahead
+  // of the edge, and compares that with the edges counted at the falling edge.
+  localparam int GROUPS = SUBCONVERTERS / 10;
+  localparam int COEF_GATES = 2 * GROUPS + FFE_TAPS + 2;
+
+  wire [COEF_GATES-1:0] coef_gate_clk;
+  int coef_gate_edges [COEF_GATES];
+  int threshold_gate_edges;
+  bit coef_gate_due [COEF_GATES];
+  bit threshold_gate_due;
+  bit threshold_load_due;
+  bit gates_armed = 1'b0;
+  int gate_errors = 0;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group_clock
+    assign coef_gate_clk[g] = dut.u_coef.g_offset[g].u_group.gated_clk;
+    assign coef_gate_clk[GROUPS + g] = dut.u_coef.g_skew[g].u_group.gated_clk;
+  end
+  for (genvar j = 0; j < FFE_TAPS; j++) begin : g_tap_clock
+    assign coef_gate_clk[2 * GROUPS + j] = dut.u_coef.g_tap[j].u_group.gated_clk;
+  end
+  assign coef_gate_clk[2 * GROUPS + FFE_TAPS] = dut.u_coef.u_dfe_tap.gated_clk;
+  assign coef_gate_clk[2 * GROUPS + FFE_TAPS + 1] = dut.u_coef.u_level.gated_clk;
+
+  for (genvar n = 0; n < COEF_GATES; n++) begin : g_gate_count
+    always @(posedge coef_gate_clk[n]) begin
+      coef_gate_edges[n]++;
+    end
+  end
+
+  always @(posedge dut.u_coef.threshold_clk) begin
+    threshold_gate_edges++;
+  end
+
+  // first index and number of indices of each coefficient gate
+  function automatic int gate_first(input int n);
+    if (n < GROUPS) begin
+      return INDEX_OFFSET + 10 * n;
+    end
+    if (n < 2 * GROUPS) begin
+      return INDEX_SKEW + 10 * (n - GROUPS);
+    end
+    if (n < 2 * GROUPS + FFE_TAPS) begin
+      return INDEX_TAP + n - 2 * GROUPS;
+    end
+    if (n == 2 * GROUPS + FFE_TAPS) begin
+      return INDEX_DFE;
+    end
+    return INDEX_LEVEL;
+  endfunction
+
+  function automatic int gate_words(input int n);
+    return (n < 2 * GROUPS) ? 10 : 1;
+  endfunction
+
+  always @(posedge clk) begin
+    int index;
+    index = int'(update_data[15:8]);
+    for (int n = 0; n < COEF_GATES; n++) begin
+      coef_gate_due[n] = rst || (update_valid && index >= gate_first(n) && index < gate_first(n) + gate_words(n));
+    end
+    threshold_gate_due = rst || dut.u_coef.threshold_load;
+    threshold_load_due = rst || (update_valid && (index == INDEX_DFE || index == INDEX_LEVEL));
+    gates_armed = 1'b1;
+  end
+
+  task automatic gate_error(input string message);
+    gate_errors++;
+    if (gate_errors <= 10) begin
+      $display("%0t ps: %s", $time, message);
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (gates_armed) begin
+      for (int n = 0; n < COEF_GATES; n++) begin
+        if (coef_gate_edges[n] != int'(coef_gate_due[n])) begin
+          gate_error($sformatf("coefficient gate %0d (index %0d) passed %0d edges, expected %0d", n, gate_first(n), coef_gate_edges[n], coef_gate_due[n]));
+        end
+      end
+      if (threshold_gate_edges != int'(threshold_gate_due)) begin
+        gate_error($sformatf("threshold gate passed %0d edges, expected %0d", threshold_gate_edges, threshold_gate_due));
+      end
+      if (dut.u_coef.threshold_load !== threshold_load_due) begin
+        gate_error($sformatf("threshold_load is %b, expected %b", dut.u_coef.threshold_load, threshold_load_due));
+      end
+    end
+    for (int n = 0; n < COEF_GATES; n++) begin
+      coef_gate_edges[n] = 0;
+    end
+    threshold_gate_edges = 0;
+  end
 
   logic [STIMULUS_BITS-1:0] stimulus [MAX_CYCLES];
   logic [EXPECTED_BITS-1:0] expected [MAX_CYCLES];
@@ -178,6 +278,10 @@ module rxdsp_lane_core_tb;
     if (unknowns > 0) begin
       $display("unknown pe, trim_valid or waiting in %0d cycles", unknowns);
       errors++;
+    end
+    if (gate_errors > 0) begin
+      $display("%0d clock gate mismatches", gate_errors);
+      errors += gate_errors;
     end
     if (errors > 0 || checks == 0) begin
       $fatal(1, "FAIL: %0d mismatches in %0d cycles", errors, cycles);

@@ -6,7 +6,8 @@ Before design work the specification and the implementation plan were read
 by engineers who had no part in writing them. They worked concrete cases
 through it (areas, pin counts, timing budgets, clocks, power and the design's
 own hazards) and reported only faults that they could show. The first
-reading found R1 to R12 and a second reading found C1 to C6. The design as
+reading found R1 to R12 and a second reading found C1 to C6. A reading of
+the lane's clock gating for release 1.1 found G1 to G19. The design as
 specified in ``interface.rst`` and ``plan.rst`` carries every fix below.
 
 A run named ``test=NAME`` is a run of the testbench ``tb/rxdsp_tb.sv`` with
@@ -206,3 +207,197 @@ Second reading
        ``RECENTER`` register restarts them on request after CDR lock.
      - ``test=wander`` (a slip past the tolerance, then ``RECENTER`` and
        4 more words without a second slip)
+
+Clock gating of the lane
+========================
+
+The plan's clock gating of the lane for release 1.1 had a reading of its own
+before the RTL changed. The lane datapath testbench
+(``tests/lane/rxdsp_lane_core_tb.sv``) and the lane buffer testbench
+(``tests/lane/rxdsp_lane_buffers_tb.sv``) run with ``make lane-tests``, in
+four states and from random start states. Where a row says "after layout",
+the check named must pass on the rebuilt lane before the finding is closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Outcome and fix
+     - Covered by
+   * - G1
+     - The plan tested the rebuilt tree only against 350 ps of insertion.
+       A builder that balanced the gated branches by moving the whole
+       ungated tree 60 ps later would pass that and leave ``pe`` and the
+       trims at -17 to +3 ps of their +43.2 ps setup margin.
+     - serious
+     - Fixed. The ungated tree keeps its arrival at the port registers and
+       the gated branches are fitted around it. The plan lists the
+       acceptance after the tree: sample and ``pe`` and trim slack at SS and
+       FF, the port registers' offset from the mean, 350 ps and 80 ps.
+     - after layout: ``make flat-timing``, ``make check-clocks``,
+       ``make lane-budgets`` and sign-off's clocks check, at SS and FF
+   * - G2
+     - Balancing across a gate depends on the tree builder, not on its skew
+       target. Unbalanced, a gated flop comes 100 to 150 ps late, over the
+       80 ps skew limit.
+     - minor
+     - The router's tree builder balances branches behind gates against the
+       rest of the tree in every run. The insertion and skew check reads
+       every register through the timer and fails on one without a clock
+       arrival. No bad input with a clock cell that the check cannot trace
+       has been added.
+     - after layout: ``make check-clocks`` on the rebuilt lane
+   * - G3
+     - One gate for 832 coefficient flops across the datapath needs a second
+       full-width tree under it, so the coefficient and threshold paths lose
+       15 to 20 ps of common-path credit at SS.
+     - minor
+     - Fixed. One gate per ten offsets or skews, per FFE tap, and for the DFE
+       tap and the level each (14), every one opened only by an update of
+       its own indices, plus the threshold gate.
+     - after layout: setup at SS of the paths from ``offset``, ``skew``,
+       ``tap``, ``bound`` and ``unreachable`` into the datapath
+   * - G4
+     - A register written outside its gate's enable goes stale: a write one
+       cycle after ``update_valid``, ``unreachable`` computed from ``bound``,
+       or ``threshold_load`` decoding literal indices while the writes use
+       the package's.
+     - minor
+     - Fixed. Every word keeps its own write enable behind its gate, and
+       ``threshold_load`` takes the write enables of ``dfe_tap`` and
+       ``level`` themselves, registered, and is set by a reset.
+     - lane datapath testbench: ``threshold_load`` each cycle, decisions
+       against the model with single and back-to-back updates of 154 and
+       155 and an update in the first cycle after each reset (a copy that
+       gates the thresholds on the unregistered writes fails on 2,141
+       outputs besides the gate check). No cycle-by-cycle comparison with
+       the 1.0 RTL was run.
+   * - G5
+     - A gate stuck open, an enable tied high or a reset of the wrong
+       polarity changes no output, so every test and the mutant check pass
+       it and the power is lost unseen.
+     - minor
+     - Fixed. Both unit testbenches count each gate's edges against its
+       enable in every cycle. Hand copies with a coefficient gate or the
+       threshold gate held open, an inverted gate reset, a word gate
+       without its pointer, a word gate reset or test enable held high, or
+       ``threshold_load`` without its reset or its level write each fail.
+     - ``make lane-tests`` and its bad input in ``tests/cases/lane_tests``
+       (``make case-lane-tests``). Sign-off's mutants on the new RTL are
+       still to be run.
+   * - G6
+     - The plan bounded the mean arrival from one side and at SS only. Port
+       registers ahead of the mean lose margin to a late gated set, delay
+       buffers after a gate lengthen the coefficient paths, and the ICG's
+       delay scales differently at FF.
+     - minor
+     - Fixed in the plan: the mean may move about 5 ps either way at each
+       corner, and delay buffers go after the gate.
+     - after layout: sign-off's clocks check at SS and FF with the offsets
+       of ``sample_fall``, ``odd_fall``, ``pe`` and the trims from the mean,
+       before and after
+   * - G7
+     - Enable timing at SS: about 740 ps less the lead for a storage word's
+       enable of about 500 ps.
+     - none
+     - Holds. The coefficient enables are an eight-bit compare of a
+       registered index. A one-hot word select is the fallback below
+       100 ps.
+     - after layout: sign-off's gating slack at SS and hold at FF
+   * - G8
+     - Resets and the wrapper opening during reset hold as traced, but the
+       tests left out the minimum length with the gates shut, both resets
+       together, a random start and a lane reset in each cycle of an
+       update's path.
+     - minor
+     - Fixed. The storage gates take no reset, and the coefficient and
+       threshold gates take the lane's synchronized reset itself. Tests
+       added for each case.
+     - lane buffer testbench (each reset alone and both at 16 cycles, and a
+       lane reset from six cycles before an update is offered to six
+       after), lane datapath testbench (a lane reset in an update's cycle
+       and the cycle after), both from random starts, and
+       ``test=lane_reset``, ``test=core_reset``, ``test=reset_sweep``
+   * - G9
+     - A clear other than the wrapper's reset could be lost behind a shut
+       gate.
+     - none
+     - Holds. ``coef_rst``, ``lane_clear`` and ``core_clear`` act only on
+       registers of the free clock.
+     - ``test=core_reset``, the lane buffer testbench's resets, slips and
+       ``recenter``
+   * - G10
+     - A one-cycle strobe behind a gate would stick high.
+     - none
+     - Holds. ``trim_valid`` and ``threshold_load`` keep the free clock.
+     - lane datapath testbench (``trim_valid`` and ``threshold_load`` every
+       cycle)
+   * - G11
+     - The storage words read across the crossing now sit behind clock
+       gates, which the crossing check may not take for a buffer.
+     - minor
+     - The words keep their ``storage_q`` names, which the crossing
+       constraints and sign-off's crossing scheme match.
+     - after layout: sign-off's crossings check and ``make equiv-lane`` on
+       the gated netlist
+   * - G12
+     - The 4.4 mW rests on a 2% update rate, on leaf buffers that go away
+       with the flops, and leaves out the D pins of stopped flops.
+     - minor
+     - Each coefficient gate opens only for its own indices, so gain
+       updates open none. The figures stay estimates.
+     - after layout: sign-off's power of the routed lane on the workload,
+       split by group, then block power against 172 mW
+   * - G13
+     - The plan said the timer passes no clock through a gate whose test
+       enable is 1, which the kit's ICG contradicts.
+     - minor
+     - Fixed in the plan: the ICG has an unconditional clock arc, so the
+       gated flops are timed and hold-repaired in shift mode like any other.
+     - after layout: the clock at a gated flop in shift mode, sign-off's
+       slack in shift mode at SS and FF, and ``make scan-shift``
+   * - G14
+     - Capture mode and the chains with gated flops.
+     - none
+     - Holds. ``scan_en`` falls before the low phase ahead of the capture
+       edge.
+     - after layout: ``make capture-timing`` and ``make scan-shift``
+   * - G15
+     - The storage gates land beside the Gray launch and capture flops and
+       can push them apart.
+     - none
+     - Holds, as the pointers keep the free clock.
+     - after layout: ``make check-gray``, and ``test=wander``
+   * - G16
+     - Removing the word multiplexers takes the starting utilization out of
+       its band, and the plan left the outline open.
+     - serious
+     - The outline follows the floorplan's rule: kept at 102.06 um while the
+       starting utilization is within two points of 58%, derived again from
+       the new synthesis otherwise, with everything at the top that follows.
+     - the floorplan check in continuous integration after the new
+       synthesis
+   * - G17
+     - A gate on the coefficient buffer's storage puts port registers of the
+       core tree on a gated branch for about 0.2 mW.
+     - minor
+     - Dropped. The storage keeps the free clock.
+     - none needed
+   * - G18
+     - A five-word store for the delay line meets the same D-pin power on
+       1,250 flops and enters the stage 4 to 10 path.
+     - none
+     - Not in this release.
+     - none needed
+   * - G19
+     - A gated clock from a non-blocking assignment shifts the gated flops by
+       a cycle in simulation, and an unknown ``scan_en`` gives an unknown
+       clock.
+     - minor
+     - Fixed. Gated clocks come only from the wrapper's ICG cell, and every
+       bench drives ``scan_en`` to 0.
+     - ``make lane-tests``, ``make xcheck``, the testbench's runs on the
+       RTL, and after layout: sign-off's gate-level runs

@@ -481,32 +481,49 @@ clock pin, which it pays on every edge whether its data moves or not. About
 only when an update arrives from the coefficient buffer, which happens in
 2.0% of lane cycles on the workload, and the thresholds only after an update
 of the DFE tap or the data level. Each word of the two continuous buffers is
-written once in 16 cycles. We give these groups gated clocks through the
-clock gate wrapper, with enables taken from the update and write logic that
-is already there. Every other lane register keeps the free clock.
+written once in 16 cycles. These groups take gated clocks from the clock gate
+wrapper, with enables taken from the update and write logic that is already
+there. Every other lane register keeps the free clock.
 
-===============  ==============================  =====  ==========================  ===================  =======
-Group            Registers                       Flops  Enable                      Clears that open     Saving,
-                                                                                    the gate             mW
-===============  ==============================  =====  ==========================  ===================  =======
-coefficients     ``offset``, ``skew``, ``tap``,  832    ``update_valid``            lane reset           1.4
-                 ``dfe_tap``, ``level``
-thresholds       ``bound``, ``unreachable``      132    ``threshold_load``          lane reset, and the  0.2
-                                                                                    cycle after it
-decision words   ``storage_q`` of the decision   800    ``write_enable`` with the   none (no reset)      1.2
-                 buffer, one gate per word              write pointer at the word
-record words     ``storage_q`` of the record     992    the same                    none (no reset)      1.5
-                 buffer, one gate per word
-total                                            2,756                                                   4.4
-===============  ==============================  =====  ==========================  ===================  =======
+The coefficients are split into groups of at most ten words, one register
+array to a group, so that each gate stands near its own flops and opens only
+for its own indices. An update of offset 23 clocks the 80 flops of offsets
+20 to 29 and no others, and a gain update, which only moves the trim port
+registers, opens no gate at all.
 
-The savings are estimates from the per-instance power report of
-``signoff-lane-10``. Each counts the group's own flops (1.07, 0.17, 0.99 and
+===============  ==========================  =====  =====  ===============================  ==============
+Group            Registers                   Gates  Flops  Enable                           Opened by
+===============  ==========================  =====  =====  ===============================  ==============
+offsets          ``offset``, ten words a     5      400    ``update_valid`` and an index    lane reset
+                 gate                                      of the gate's ten
+skews            ``skew``, ten words a gate  5      400    ``update_valid`` and an index    lane reset
+                                                           of the gate's ten
+FFE taps         ``tap``, one word a gate    2      16     ``update_valid`` and the tap's   lane reset
+                                                           index
+DFE tap          ``dfe_tap``                 1      8      ``update_valid`` and index 154   lane reset
+data level       ``level``                   1      8      ``update_valid`` and index 155   lane reset
+thresholds       ``bound``, ``unreachable``  1      132    ``threshold_load``               lane reset
+decision words   ``storage_q`` of word i of  16     800    ``write_enable`` with the write  nothing (reset
+                 the decision buffer                       pointer's low four bits at i     tied low)
+record words     ``storage_q`` of word i of  16     992    ``write_enable`` with the write  nothing (reset
+                 the record buffer                         pointer's low four bits at i     tied low)
+total                                        47     2,756
+===============  ==========================  =====  =====  ===============================  ==============
+
+The FFE taps take one gate each, so their count follows ``FFE_TAPS`` (two
+here, up to four). ``threshold_load`` is one new flop on the free clock.
+
+We estimate the savings from the per-instance power report of
+``signoff-lane-10`` as 1.4 mW for the coefficients, 0.2 mW for the
+thresholds, 1.2 mW for the decision words and 1.5 mW for the record words,
+4.4 mW in all. Each counts the group's own flops (1.07, 0.17, 0.99 and
 1.23 mW) and the share of the leaf clock buffers that drive them (0.38, 0.06,
 0.37 and 0.45 mW), scaled by the share of cycles in which the gate is shut
-(98%, nearly all, and 15 in 16), less about 2 uW for each of the 34 gates,
-whose clock pins still toggle every cycle. The rebuilt trees and the data
-that still reaches a stopped flop's D pin will move these figures. The 4.4 mW
+(98%, nearly all, and 15 in 16), less about 2 uW for each gate, whose clock
+pin still toggles every cycle. A coefficient gate that opens only for its own
+indices is shut more often than one gate on every update, so the coefficient
+figure errs on the low side. The rebuilt trees and the data that still
+reaches a stopped flop's D pin will move these figures. The 4.4 mW
 would bring the lane to about 22.7 mW, 16% less than now and under the
 release's goal of 24.4 mW. Four lanes would give the block about 17.7 mW,
 more than the 13.3 mW that its goal of 172 mW asks of 185.31 mW (run
@@ -519,18 +536,26 @@ A gate can replace an enable only if every change of its registers falls in
 a cycle in which the gate is open, and every clear of them opens it. Each
 group meets that as follows.
 
-* The coefficient registers change only on a lane reset or an update. The
-  wrapper's reset input opens the gate for the first, and the enable is
-  ``update_valid``, straight from its flop in the coefficient buffer. A core
-  reset alone leaves these registers as they are, and ``coef_rst`` acts only
-  on ``waiting``, so no clear is lost behind the gate.
+* A coefficient word changes only on a lane reset or an update of its index.
+  The wrapper's reset input opens the gate for the first. For the second, the
+  enable is the OR of the group's own word write enables, each of which is
+  ``update_valid`` with the index of ``update_data`` equal to the word's. Both
+  come straight from flops in the coefficient buffer (``update_valid_q`` and
+  ``update_data_q``), so the enable has nearly the whole cycle. The words keep
+  their write enables behind the gate. A core reset alone leaves these
+  registers as they are, and ``coef_rst`` acts only on ``waiting``, so no
+  clear is lost behind a gate.
 * The thresholds are computed every cycle and follow ``dfe_tap`` and
-  ``level`` one cycle later. Gated on ``update_valid`` they would keep the
+  ``level`` one cycle later. Gated on the update they would keep the
   thresholds of the old tap and level. Their gate opens on
-  ``threshold_load``, a flop on the free lane clock that is set by a lane
-  reset and by an update of index 154 or 155. It opens the gate in the cycle
-  after either register has changed, and in the first cycle after a lane
-  reset.
+  ``threshold_load``, which a lane reset sets and which otherwise takes the
+  OR of the write enables of ``dfe_tap`` and ``level`` themselves, not a
+  second compare of their indices. An update of index 154 in cycle t writes
+  ``dfe_tap`` at the end of t and opens the threshold gate in t+1, so
+  ``bound`` takes the new tap at the end of t+1, exactly as before. Updates
+  of 154 and 155 in t and t+1 load the thresholds in t+1 and t+2, and an
+  update in the first cycle after a reset finds ``threshold_load`` already
+  set by the reset.
 * A storage word has no reset. The gate of word i opens when
   ``write_enable`` is high and the low four bits of the write pointer are i,
   which is exactly when the word was written before, so the write data goes
@@ -548,12 +573,12 @@ Registers                                 Reason
 ``waiting``                               set by ``coef_rst`` as well as by the lane reset
 ``trim_valid``                            a one-cycle strobe, which behind the update's gate would stay
                                           high and send a trim every cycle until the next update
+``threshold_load``                        a one-cycle strobe, as ``trim_valid``
 ``trim_index``, ``trim_value``, ``pe``,   port registers
 ``sample_fall``, ``odd_fall``
 coefficient buffer                        pointers cleared by ``core_clear`` and ``lane_clear``, storage
-                                          words that take ``coef_data`` from the port (see below), and
-                                          ``update_valid_q`` and ``update_data_q``, 17 flops of about
-                                          0.02 mW
+                                          words that take ``coef_data`` from the port, and
+                                          ``update_valid_q`` and ``update_data_q``
 pointers, Gray registers, synchronizers   cleared by restarts and resets, and the launch and capture
 and reset handshakes of every buffer      flops of the 24 Gray buses
 ``read_data_q`` of both buffers           port registers, loaded every core cycle while running
@@ -562,122 +587,177 @@ the datapath pipeline                     a new word in every stage every cycle
 
 The wrapper opens its gate while its reset input is high, so the coefficients
 and thresholds take their reset as before, and the minimum reset length of
-16 cycles, which counts one gated edge, stands. After a lane reset the
-coefficient buffer delivers no update for several cycles, because its lane
-side holds until the core side has seen the reset. An update in the first
-cycle after the reset would still be taken, since the gate latches
-``update_valid`` in the low phase of that cycle, just as the enable
-multiplexer took it before, and the lane datapath testbench drives one
-there.
+16 cycles, which counts one gated edge, stands. The wrapper's reset is the
+lane's synchronized reset itself, the same signal that clears the
+coefficients. After a lane reset the coefficient buffer delivers no update
+for several cycles, because its lane side holds until the core side has seen
+the reset. An update in the first cycle after the reset would still be
+taken, since the gate latches its enable in the low phase of that cycle, just
+as the enable multiplexer took it before. The buffer's output register can
+still hold an update in the first cycle of a lane reset, and there the reset
+wins, as it did before.
 
-Port registers and the mean arrival
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Clock tree
+~~~~~~~~~~
 
-Port registers stay on ungated branches. The sample capture flops sit 41.6 ps
-after the mean clock arrival of the lane tree at SS (run
-``signoff-lane-10``), against sign-off's 47 ps, and sign-off holds them to
-that mean. The gated flops are 39% of the tree's 7,026 sinks, so branches
-that reach them 14 ps earlier than the rest on average would move the mean
-5.5 ps earlier and fail the capture flops. The gated branches must therefore
-arrive no earlier than the ungated flops on average. The mean is read after
-the trees are built, and where the gated flops pull it earlier, their
-branches get a delay buffer after the gate. The capture flops are not moved
-earlier instead, because that costs sample setup slack one for one.
+The ungated part of the lane tree keeps the arrival at the port registers that
+it has in release 1.0, and the gated branches are fitted around it. The tree
+builder balances the branches behind gates against the rest of the tree by
+itself, and it must not do so by moving the ungated tree later. The port
+registers' arrival is what the lane interfaces are timed from, so a later tree
+comes straight off the ``pe`` and trim margin (+43.2 ps at SS, run
+``checks-7``), and an earlier one off the sample setup margin (+20.1 ps at SS,
++19.5 ps at FF). A gate takes 40 to 130 ps at SS for 6 to 23 fF of load, so
+its flops hang on a small subtree behind it, and the coefficient gates, each
+among the datapath columns of its own sub-converters, are leaf-level cells
+like the storage-word gates.
 
-Enable timing
-~~~~~~~~~~~~~
+The gated flops are 39% of the tree's 7,026 sinks, so a gated set that arrives
+14 ps earlier than the rest on average moves the mean 5.5 ps earlier, and a
+late one moves it later by 0.39 of its bias. The capture flops sit 41.6 ps
+after the mean at SS (run ``signoff-lane-10``) against sign-off's 47 ps, so
+the mean may move at most about 5 ps earlier at SS, and FF is read the same
+way. A later mean must keep ``pe`` and the trim registers, whose offset the same report gives,
+within the 47 ps as well. Where the gated branches pull the mean, they get a
+delay buffer after the gate, which costs power only when the gate opens.
+Neither the ungated tree nor the capture flops are moved instead, because that
+costs port slack one for one.
 
-An ICG latches its enable while the clock is low and closes at the rising
-edge, so an enable has the whole cycle, less the gate's setup and the lead
-of the gate's clock pin over the flops that launch the enable. The gate
-stands a tree level or so above its flops. At SS that leaves 941 ps less
-28 ps of uncertainty, about 75 ps of setup (the kit's ICG at tree slews) and
-up to 100 ps of lead, about 740 ps. The longest enable, a storage word's,
-passes the five-bit full compare of the write pointers, the write condition
-and a four-bit word decode, about ten cells. The coefficient and threshold
-enables come straight from flops. Hold at the gate gains the same lead, and
-it is repaired with every other path in both modes.
+The tree is accepted when each of these holds after it is built, at SS and
+at FF:
 
-Insertion and skew
-~~~~~~~~~~~~~~~~~~
-
-The lane tree measured 285.2 ps of insertion and 42.3 ps of skew at SS (run
-``checks-7``), against 350 ps and 80 ps. The tree builder balances the
-branches behind gates against the rest of the tree to its skew target of
-40 ps, so the gated flops are aimed at the same arrival as the others. A gate
-takes about 40 to 60 ps at SS and drives at most 46 fF, so its flops hang on
-tree buffers behind it, and the coefficient gate, whose 832 flops spread over
-the width of the datapath, gets a subtree of about 20 leaf buffers. The
-clock check reads the gated flops like any other register, and 65 ps of
-insertion remain should balancing fall short.
+* sample setup and hold, and ``pe`` and trim setup and hold, from the clock
+  at the pin (``make flat-timing``, lane alone and block flat);
+* the offset from the mean arrival of ``sample_fall``, ``odd_fall``, ``pe``
+  and the trim registers, listed before and after, within sign-off's 47 ps;
+* insertion at most 350 ps and skew at most 80 ps on the lane tree
+  (``make check-clocks``), which reads every register behind a gate through
+  the timer and fails on one with no clock arrival;
+* setup at SS of the paths from the coefficient and threshold registers into
+  the datapath, whose launch is now behind a gate.
 
 A storage word is read across the crossing at least two read cycles after
 its pointer is launched, and the path is bounded at 700 ps like every other
 crossing path. Its gated clock can come up to the tree's skew after the
 pointer's, which that margin covers. The pointers and their synchronizers
 keep the free clock, so the 24 Gray buses are launched and captured as
-before.
+before, and the crossing constraints still find the words by their
+``storage_q`` names.
+
+Enable timing
+~~~~~~~~~~~~~
+
+An ICG latches its enable while the clock is low and closes at the rising
+edge, so an enable has the whole cycle, less the gate's setup and the lead
+of the gate's clock pin over the flops that launch the enable. At SS that
+leaves 941 ps less 28 ps of uncertainty, about 75 ps of setup (the kit's ICG
+at tree slews) and up to 100 ps of lead, about 740 ps. The longest enable, a
+storage word's, passes the five-bit full compare of the write pointers, the
+write condition and a four-bit word decode, about ten cells. A coefficient
+enable is an eight-bit compare of a registered index and the lane reset.
+Hold at the gate gains the same lead, and it is repaired with every other
+path in both modes. Should a storage word's enable end with less than about
+100 ps, a one-hot word select registered a cycle early (16 flops a buffer)
+takes the decode off the path.
 
 Gates in scan
 ~~~~~~~~~~~~~
 
 Gated flops stay in their chains. A gated branch belongs to the tree of its
 root, so its flops are stitched by location with the other flops of that
-tree, and the chain counts do not change. Every gate has ``scan_en`` on its
-test enable, which holds it open in shift mode, so each flop still moves one
-place per shift. In capture ``scan_en`` is 0 and each gate follows its
+tree, and the chain counts do not change. Every gate has the lane's
+``scan_en`` pin on its test enable, which holds it open in shift mode, so
+each flop still moves one place per shift. The kit's ICG has a clock arc from
+its clock pin to its output whatever the test enable, so the timer times the
+gated flops in shift mode like any other, and the flow's shift-mode hold
+repair covers them. In capture ``scan_en`` is 0 and each gate follows its
 enable, so a gated flop captures only where the loaded pattern opens its
-gate. The timer passes no clock through a gate whose test enable is held at
-1, so the shift timing of the gated flops comes from the flat timing script,
-which frees ``scan_en`` in that mode as it does for the top's gates. The
-scan capture check takes a gate's enable as a path class of its own (run
-``capture-1``).
+gate. ``scan_en`` must fall before the low phase ahead of the capture edge,
+which a 10 ns shift clock gives.
+
+Simulation
+~~~~~~~~~~
+
+The gated clocks come only from the wrapper's ICG cell, a latch and an AND,
+never from a procedural assignment, so a gated flop samples its data in the
+same time step as the free flops and takes the value from before the edge.
+Every bench drives ``scan_en`` to 0. An unknown ``scan_en`` or an unknown
+latch before its first low phase gives an unknown gated clock, which a lane
+reset clears for the coefficients and thresholds, and a known
+``write_enable`` for the storage words.
 
 Tests
 ~~~~~
 
-The locked testbench runs unchanged. The cases above are covered as follows.
+The locked testbench runs unchanged. The lane datapath testbench
+(``tests/lane/rxdsp_lane_core_tb.sv``) and the lane buffer testbench
+(``tests/lane/rxdsp_lane_buffers_tb.sv``) check every gate on every edge, so
+that a gate stuck open or wired to the wrong enable fails a test rather than
+only wasting power.
 
 =======================================  ================================================================
 Case                                     Test
 =======================================  ================================================================
+each coefficient gate opens exactly in   lane datapath testbench, which counts the edges of every gate
+a reset or an update of its indices,     in every cycle against the inputs and ``threshold_load``
+and the threshold gate in a reset or
+with ``threshold_load``
+``threshold_load`` follows a reset or a  lane datapath testbench, every cycle
+write of ``dfe_tap`` or ``level``
+word gate i opens exactly when           lane buffer testbench, every lane cycle
+``write_enable`` is high and the write
+pointer is at i
+thresholds after a tap or level update   single and back-to-back updates of index 154 and 155 in the lane
+                                         datapath testbench, whose decisions a stale threshold would
+                                         change
 core reset alone                         ``test=core_reset``, the core reset of the lane datapath
                                          testbench (the lane keeps its coefficients and waits), and the
                                          core resets of the lane buffer testbench
-lane reset alone, and an update in its   ``test=lane_reset``, and the lane reset of the lane datapath
-first cycle after                        testbench with an update in its first cycle after
+lane reset alone, and an update in its   ``test=lane_reset``, the lane resets of the lane datapath
+first cycle after                        testbench, each with an update in its first cycle after, and the
+                                         lane resets of the lane buffer testbench
+lane and core reset together             ``test=reset_sweep`` and the lane buffer testbench
+a lane reset in each cycle of an         lane buffer testbench (the reset pin falls from six core cycles
+update's path                            before an update is offered to six after, which starts the reset
+                                         in the core write, the pointer crossing, the delivery and the
+                                         cycle after), and lane datapath testbench (a reset starting in
+                                         an update's cycle and in the cycle after, for offsets, skews,
+                                         taps, the DFE tap and the level)
+minimum reset length, random start       every reset of both unit testbenches is 16 cycles, and both run
+state                                    in four states and from random two-state starts of the
+                                         datapath and the buffers
 slip and ``recenter``                    ``test=wander``, and the overflow, underflow and ``recenter``
                                          of the lane buffer testbench, which checks every word read
-thresholds after a tap or level update   the single updates of index 154 and 155 in the lane datapath
-                                         testbench, whose decisions a stale threshold would change
 trim strobe                              the lane datapath testbench, which checks ``trim_valid`` in
                                          every cycle
+no unknown control output after reset    the four-state check of the block, with ``scan_en`` at 0
 =======================================  ================================================================
 
 Other changes
 ~~~~~~~~~~~~~
 
-The storage words lose their enable multiplexers (1,792 cells) with their
-gates. That is about 230 um2, 4% of the lane's synthesized cell area, so the
-starting utilization falls by about two points, and the outline is derived
-again by the floorplan's rule if synthesis confirms it. The report supports
-the changes below as well. They are optional and are made only if the groups
-above fall short.
+The storage words lose their enable multiplexers with their gates, about 4%
+of the lane's synthesized cell area, which can take the starting utilization
+out of its band. The outline follows the floorplan's own rule: it stays at
+102.06 um while the lane's starting utilization on the present core is within
+two points of 58%, and is derived again from the new synthesis otherwise,
+with the partition step, the channels, the top's outline and the pin
+positions that follow from it. Which of the two applies is settled by the
+synthesis of the gated lane, before the floorplan is run.
 
-* The coefficient buffer's storage (128 flops on ``core_clk``, about 0.2 mW)
-  could be gated on ``accept``. Its words take ``coef_data`` straight from
-  the port, so they are port registers of the core tree, and the enable
-  would come from ``coef_valid``, which arrives 613 ps after the mean clock
-  and leaves about 300 ps, less the gate's setup and lead.
-* The corrected samples' delay line (``delayed`` in the lane core, 1,250
-  flops and 2.75 mW, the largest group) could become a five-entry store in
-  which each entry is written once in five cycles behind its own gate and
-  read through a five-way selector. That would save an estimated 1.5 to
-  2 mW after the selector's own power. It changes the datapath and not only
-  its clocking, so it would need a review of its own.
-* Operand isolation is not proposed. Every arithmetic unit of the lane takes
-  a new word every cycle, and the threshold arithmetic, whose inputs move
-  only on an update, already draws no switching power between updates.
+The coefficient buffer's storage (128 flops on ``core_clk``) stays on the
+free clock. Its words take ``coef_data`` from the port, so they are port
+registers of the core tree, which the rule above keeps off gated branches,
+and the enable would have only about 125 ps after the port budget for about
+0.2 mW. The corrected samples' delay line (``delayed`` in the lane core,
+1,250 flops and 2.75 mW) is not changed in this release either. Turning it
+into a store of five words, each written once in five cycles behind its own
+gate, changes the datapath and not only its clocking, and its saving would
+have to count the power of the data that still reaches the stopped flops.
+
+Operand isolation is not proposed. Every arithmetic unit of the lane takes a
+new word every cycle, and the threshold arithmetic, whose inputs move only on
+an update, already draws no switching power between updates.
 
 Port budgets
 ============

@@ -57,6 +57,13 @@ if {$setup_slack < 0} {
   repair_timing -setup -setup_margin $setup_margin
   set repaired 1
 }
+# Setup repair strings rebuffers after the last slew repair, and sign-off's extraction
+# reads their slews up to a fifth higher: they are brought inside the margin again.
+set cells [llength [$block getInsts]]
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+if {[llength [$block getInsts]] != $cells} {
+  set repaired 1
+}
 read_shift_mode $::env(SHIFT_SDC_FILE)
 read_spef $spef
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]

@@ -1,21 +1,22 @@
 # rxdsp settings
 
 # core outline
-# Placed at synthesis: four partitions of 102.06 um square (41,665 um2), eight 256x32
-# SRAMs (2,809 um2), four 64x64 SRAMs (1,120 um2) and 13,564 cells of our own (1,912 um2),
-# 47,505 um2 in all. At 52% that needs 91,356 um2; at 10:3 that is 552 by 165.6 um, so
-# 613 rows by 10,222 sites, 551.99 by 165.51 um.
-set core_rows 613
-set core_sites 10222
+# Placed at synthesis: four partitions of 98.82 um square (39,062 um2), eight 256x32
+# SRAMs (2,809 um2), four 64x64 SRAMs (1,120 um2) and about 13,600 cells of our own
+# (1,912 um2), 44,903 um2 in all. At 52% that needs 86,352 um2; at 10:3 that is 536.5 by
+# 161.0 um, so 596 rows by 9,936 sites, 536.54 by 160.92 um. The 1.0 outline followed from
+# partitions of 102.06 um.
+set core_rows 596
+set core_sites 9936
 set core_margin 1.08
 set target_utilization 0.52
 set utilization_tolerance 0.02
 
 # partitions along the south edge, west to east by the lane that each one serves
-# Channels of 11.988 um keep every partition on a 0.432 um step (sites, M3 and M5 tracks).
+# Channels of 11.772 um keep every partition on a 0.432 um step (sites, M3 and M5 tracks).
 set partition rxdsp_lane
-set partition_size 102.06
-set partition_step 114.048
+set partition_size 98.82
+set partition_step 110.592
 set partition_x 54.864
 # Eight rows (2.16 um) stay free under the partitions, below their 2 um keep-out, for the
 # buffers of the ports that pass straight up to them. With the partitions only 2.16 um up,

@@ -1,11 +1,12 @@
 # rxdsp_lane settings
 
 # core outline
-# With two FFE taps synthesis gives 38,898 cells of 5,789 um2 (7,612 registers). At 58%
-# that needs 9,981 um2, a square of 99.9 um: 370 rows of 0.27 um by 1,850 sites of
-# 0.054 um, 58.0% full.
-set core_rows 370
-set core_sites 1850
+# With the coefficient and buffer words behind clock gates, synthesis gives 36,980 cells of
+# 5,417 um2. At 58% that needs 9,340 um2, a square of 96.65 um: 358 rows of 0.27 um by
+# 1,790 sites of 0.054 um, 58.0% full. The 1.0 outline (99.9 um) fell to 54.3%, out of the
+# band below.
+set core_rows 358
+set core_sites 1790
 set core_margin 1.08
 set target_utilization 0.58
 # The outline stays fixed under the top while the RTL settles; past two points off the

@@ -151,6 +151,31 @@ proc synchronizer_start {inst} {
   return 0
 }
 
+# A flop launches a crossing when its output reaches, through buffers, a flop of another
+# domain.
+proc crossing_source {inst} {
+  global domain_of
+  set nets [list [[$inst findITerm QN] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} { continue }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set load [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$load getMaster] getName]]} {
+        lappend nets [[$load findITerm Y] getNet]
+      } elseif {[dict exists $domain_of $load] && [dict get $domain_of $load] ne [dict get $domain_of $inst]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+proc crossing_flop {inst} {
+  return [expr {[synchronizer_start $inst] || [crossing_source $inst]}]
+}
+
 proc lockup {from} {
   global block db lockup_cell lockups
   set latch [odb::dbInst_create $block [$db findMaster $lockup_cell] "scan_lockup_[incr lockups]"]
@@ -170,14 +195,16 @@ set index [expr {[info exists scan_first_chain] ? $scan_first_chain : 0}]
 foreach item $chains {
   lassign $item x clock_name chain
 
-  # A chain must not end on a synchronizer's first stage: move such a flop back.
+  # A chain must end neither on a synchronizer's first stage nor on a flop that launches a
+  # crossing, such as a Gray pointer: the crossing check would find scan_out beside the
+  # synchronizer. Such a flop is moved back.
   set position [expr {[llength $chain] - 1}]
-  while {$position > 0 && [synchronizer_start [lindex $chain end]]} {
+  while {$position > 0 && [crossing_flop [lindex $chain end]]} {
     set moved [lindex $chain end]
     set chain [linsert [lrange $chain 0 end-1] [incr position -1] $moved]
   }
-  if {[synchronizer_start [lindex $chain end]]} {
-    error "chain $index ends on a synchronizer, [[lindex $chain end] getName]"
+  if {[crossing_flop [lindex $chain end]]} {
+    error "chain $index ends on a crossing, [[lindex $chain end] getName]"
   }
 
   set scan_in [$block findBTerm "scan_in\[$index\]"]

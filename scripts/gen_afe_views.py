@@ -9,7 +9,7 @@ LANES = 4
 
 # The slice is as wide as the lane partition and is placed straight under it, so its pin
 # offsets are the partition's own and one macro serves every lane.
-WIDTH = 102.060
+WIDTH = 98.820
 HEIGHT = 40.000
 
 # north-edge pins, as the block's south pins are drawn

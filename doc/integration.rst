@@ -28,19 +28,19 @@ die, so the south edge is y = 0.
 ==============  ==================  ==================  ======  ==============
 Level           Die                 Core                Margin  Rows x sites
 ==============  ==================  ==================  ======  ==============
-``rxdsp``       554.148 x 167.67    551.988 x 165.51    1.08    613 x 10,222
-``rxdsp_lane``  102.06 x 102.06     99.9 x 99.9         1.08    370 x 1,850
+``rxdsp``       538.704 x 163.08    536.544 x 160.92    1.08    596 x 9,936
+``rxdsp_lane``  98.82 x 98.82       96.66 x 96.66       1.08    358 x 1,790
 ==============  ==================  ==================  ======  ==============
 
 Rows are 0.27 um and sites 0.054 um. The sizes are those that sign-off
-measured (signoff-top-7, signoff-lane-10), and the LEF of each level is the
+measured (release-1-1), and the LEF of each level is the
 reference.
 
 Partitions
 ----------
 
 The four partitions are placed in orientation N, 5.40 um above the die's
-south edge, on a step of 114.048 um, which leaves channels of 11.988 um
+south edge, on a step of 110.592 um, which leaves channels of 11.772 um
 between them. Each partition stands under the pins of the lane whose clock
 it takes.
 
@@ -48,9 +48,9 @@ it takes.
 Instance       Lane  Origin (x, y)      Orientation
 =============  ====  =================  ===========
 ``u_lane0``    0     54.864, 5.400      N
-``u_lane1``    1     168.912, 5.400     N
-``u_lane2``    2     282.960, 5.400     N
-``u_lane3``    3     397.008, 5.400     N
+``u_lane1``    1     165.456, 5.400     N
+``u_lane2``    2     276.048, 5.400     N
+``u_lane3``    3     386.640, 5.400     N
 =============  ====  =================  ===========
 
 Every lane pin of the block lies straight below the partition pin that it
@@ -167,9 +167,9 @@ The AFE slice as the block assumes it is given by three views in
 ``views/afe/``. ``rxdsp_afe.lef`` and ``rxdsp_afe.lib`` are written by
 ``scripts/gen_afe_views.py`` from the pin-order files, and
 ``tests/afe/check_afe_views.sh`` fails when the committed views differ from
-its output. The macro ``rxdsp_afe`` is 102.06 x 40 um, as wide as a lane
+its output. The macro ``rxdsp_afe`` is 98.82 x 40 um, as wide as a lane
 partition, with its signal pins on M5 along the north edge and its supply
-stripes on M8. Slice N is placed at x = 54.864 + 114.048N um with its north
+stripes on M8. Slice N is placed at x = 54.864 + 110.592N um with its north
 edge against the block's south edge, so every pin lies straight under the
 block pin of the same name (``clk`` under ``laneN_clk``, ``pe[0]`` under
 ``laneN_pe[0]``). The Liberty view is at the typical corner. It launches

@@ -260,24 +260,25 @@ black boxes. Every macro is instantiated inside a wrapper module.
 Floorplan
 =========
 
-The figures below come from the synthesis with two FFE taps (run
-``place-lane-2`` and ``place-top-1`` in runs/), and the flow's settings files
-hold the same derivation.
+The figures below come from the synthesis of the gated lane of release 1.1
+(the 1.0 outline followed the same rule from 5,789 um2 of cells), and the
+flow's settings files hold the same derivation.
 
 =================================  ==============================================================
 Item                               Derivation
 =================================  ==============================================================
-lane cell area                     38,898 cells, 5,789 um2 (0.149 um2 a cell, 7,612 registers)
-lane core                          5,789 um2 at 58% is 9,981 um2. On the grid, 370 rows of
-                                   0.27 um by 1,850 sites of 0.054 um, 99.9 um square, 58.0%
-lane outline                       core plus a 1.08 um margin, 102.06 um square
-top placed area                    four partitions 41,665 um2, eight 256x32 macros 2,809 um2,
-                                   four deskew macros 1,120 um2, 13,564 top cells 1,912 um2,
-                                   47,505 um2 in all
-top core                           47,505 um2 at 52% is 91,356 um2. At 10:3 that is
-                                   613 rows by 10,222 sites, 551.99 x 165.51 um
-partition row                      four outlines on a 114.048 um step, so the channels are
-                                   11.988 um and every partition sits on the site and the M3
+lane cell area                     36,938 cells, 5,417 um2 with the storage words' enable
+                                   multiplexers gone (1.0: 5,789 um2)
+lane core                          5,417 um2 at 58% is 9,340 um2. On the grid, 358 rows of
+                                   0.27 um by 1,790 sites of 0.054 um, 96.66 um square, 58.0%
+lane outline                       core plus a 1.08 um margin, 98.82 um square
+top placed area                    four partitions 39,062 um2, eight 256x32 macros 2,809 um2,
+                                   four deskew macros 1,120 um2, about 13,600 top cells
+                                   1,912 um2, 44,903 um2 in all
+top core                           44,903 um2 at 52% is 86,352 um2. At 10:3 that is
+                                   596 rows by 9,936 sites, 536.54 x 160.92 um
+partition row                      four outlines on a 110.592 um step, so the channels are
+                                   11.772 um and every partition sits on the site and the M3
                                    and M5 track grid
 north strip                        about 63 um above the partition row, holding the SRAMs
                                    flush with the core's top edge
@@ -737,13 +738,12 @@ Other changes
 ~~~~~~~~~~~~~
 
 The storage words lose their enable multiplexers with their gates, about 4%
-of the lane's synthesized cell area, which can take the starting utilization
-out of its band. The outline follows the floorplan's own rule: it stays at
-102.06 um while the lane's starting utilization on the present core is within
-two points of 58%, and is derived again from the new synthesis otherwise,
-with the partition step, the channels, the top's outline and the pin
-positions that follow from it. Which of the two applies is settled by the
-synthesis of the gated lane, before the floorplan is run.
+of the lane's synthesized cell area. On the 1.0 core of 99.9 um that left a
+starting utilization of 54.3%, out of the two-point band around 58%, so the
+outline was derived again by the floorplan's own rule (table above). The
+partition step, the channels, the top's outline, the pin positions at both
+levels, the AFE slice's width and the assumed bump points follow from it; the
+south-edge pin order, the bump rule and the pad model are unchanged.
 
 The coefficient buffer's storage (128 flops on ``core_clk``) stays on the
 free clock. Its words take ``coef_data`` from the port, so they are port

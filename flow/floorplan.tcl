@@ -100,12 +100,6 @@ foreach layer [lsort [array names strap]] {
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# extra M8 rows between the bump rows, one net at a time
-if {[info exists m8_fill_rows]} {
-  foreach {net offset} $m8_fill_rows {
-    add_pdn_stripe -grid core -layer M8 -width [lindex $strap(M8) 0] -pitch $bump_pitch -offset $offset -nets $net
-  }
-}
 foreach {lower upper cut_pitch} $upper_connects {
   set pitch_option [expr {$cut_pitch ne "" ? [list -cut_pitch $cut_pitch] : {}}]
   add_pdn_connect -grid core -layers [list $lower $upper] {*}$pitch_option
@@ -135,14 +129,14 @@ if {[llength $partition_masters]} {
 pdngen
 
 # assumed bumps
-# A bump sits on each crossing of a net's M8 and M9 straps. Sign-off feeds it as five
-# points along the M9 strap, 4 um apart, the width of a 16 um pad.
+# A bump sits on each crossing of a net's M8 and M9 strap centres that falls on its bump
+# lattice, every bump_pitch from the core's corner plus the net's bump offset. The straps
+# between carry no bump. Sign-off feeds a bump as five points along the M9 strap, 4 um
+# apart, the width of a 16 um pad.
 if {[info exists bump_pitch]} {
-  # The extra M8 rows carry no bump.
-  proc fill_row {net row} {
-    if {![info exists ::m8_fill_rows] || ![dict exists $::m8_fill_rows $net]} { return 0 }
-    set phase [expr {fmod($row - $::core_margin - [dict get $::m8_fill_rows $net], $::bump_pitch)}]
-    return [expr {min(abs($phase), abs($::bump_pitch - abs($phase))) < 1.0}]
+  proc on_bump_lattice {net centre} {
+    set phase [expr {fmod($centre - $::core_margin - [dict get $::bump_offset $net], $::bump_pitch)}]
+    return [expr {min(abs($phase), $::bump_pitch - abs($phase)) < 0.01}]
   }
   set bumps [open $::env(BUILD_DIR)/bumps.toml w]
   puts $bumps "\[power\]"
@@ -153,11 +147,10 @@ if {[info exists bump_pitch]} {
       foreach wire [$swire getWires] {
         if {[$wire isVia]} { continue }
         set layer [[$wire getTechLayer] getName]
-        if {$layer eq "M9"} { lappend columns [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}] }
-        if {$layer eq "M8"} {
-          set row [expr {([$wire yMin] + [$wire yMax]) / 2.0 / $dbu}]
-          if {![fill_row $net $row]} { lappend rows $row }
-        }
+        set x [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+        set y [expr {([$wire yMin] + [$wire yMax]) / 2.0 / $dbu}]
+        if {$layer eq "M9" && [on_bump_lattice $net $x]} { lappend columns $x }
+        if {$layer eq "M8" && [on_bump_lattice $net $y]} { lappend rows $y }
       }
     }
     set points {}

@@ -82,19 +82,28 @@ set tap_distance 25
 
 # power grid
 # M1 and M2 rails and M5 and M6 straps as in the partition, M7 straps down to the partitions'
-# M6 pins, and M8 and M9 straps under assumed bumps every 40 um. The cut pitches keep the
+# M6 pins, and M8 and M9 meshes under assumed bumps every 40 um. The cut pitches keep the
 # V6 and V8 arrays apart as the rule deck wants.
 set supply_pin_layer M9
 set strap(M5) {0.120 0.072 2.16 1.08}
 set strap(M6) {0.288 0.096 4.32 1.50}
-set strap(M7) {0.544 0.256 10.80 2.70}
-set strap(M8) {1.600 18.40 40.0 10.0}
-set strap(M9) {1.600 18.40 40.0 10.0}
+
+# The drop check draws each partition's current at the middle of its M6 pins, so the M7
+# pitch divides the partition step and a VSS and VDD pair stands astride every partition's
+# middle. With the pairs 5.4 um off the middle, the M6 pins' run to them was most of the
+# top's drop. A twelfth of the step is 9.216 um, 144 M7 tracks.
+set m7_pitch [expr {$partition_step / 12}]
+set m7_offset [expr {fmod($partition_x + $partition_size / 2 - $core_margin - 0.4, $m7_pitch)}]
+set strap(M7) [list 0.544 0.256 $m7_pitch $m7_offset]
+
+# M8 and M9 carry nothing else: each net gets a 2 um strap every 8 um, the widest that the
+# deck allows (M8.W.5, M9.W.5) at the LEF's 1 um wide-metal spacing. The pitch divides the
+# bump pitch and sets the two nets 4 um apart, so every bump site lies on a strap of its net.
+set strap(M8) {2.000 2.000 8.0 2.0}
+set strap(M9) {2.000 2.000 8.0 2.0}
 set upper_connects {M6 M7 0.078 M7 M8 {} M8 M9 0.114}
 set bump_pitch 40.0
-# The bump rows leave VSS without M8 over the top 37 um of the die, where the SRAMs stand,
-# so each net gets a second M8 row halfway between its bump rows.
-set m8_fill_rows {VSS 0.0 VDD 20.0}
+set bump_offset {VSS 10.0 VDD 30.0}
 
 # scan: the partitions' chains pass straight through on scan_in[63:0]
 set scan_chains 8

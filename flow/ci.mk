@@ -7,28 +7,40 @@ CI_BUILD := $(BUILD)/ci
 CI_VIEWS := $(CI_BUILD)/lane_views
 CI_SIGNOFF := $(BUILD)/signoff
 
-# The three parts run side by side on 14 of the 15 cores: three jobs at a time, the top's
-# function run on 8 cores, the lane's on 4 and one layout step on 2. The top's mutant runs
-# are the longest step, so they get the largest share. The lane's layout is the same at 2
-# threads as at 8.
-CI_JOBS ?= 3
-CI_TOP_CORES ?= 8
-CI_LANE_CORES ?= 4
+# Every part starts at once, the longest paths first. Each level's mutant check is its
+# longest path: a bench build of about five minutes, spent mostly on one C++ file, then the
+# mutant runs and the proofs of the survivor. It runs apart from the bench and coverage
+# checks, so that its build need not queue behind theirs, and the two mutant runs together
+# take the 15 cores of the mutant phase. The sign-off command books four cores for every
+# bench build, so the bench and coverage run needs five to build its two benches side by
+# side. The layout part is off the longest path and gets two threads, with four for each
+# early sign-off.
+CI_JOBS ?= 8
+CI_TOP_MUTANT_CORES ?= 8
+CI_LANE_MUTANT_CORES ?= 7
+CI_BENCH_CORES ?= 5
 CI_LAYOUT_THREADS ?= 2
+CI_EARLY_CORES ?= 4
 
 # Every check runs, even after another has failed, and make exits non-zero if any failed.
 ci:
 	$(MAKE) -j $(CI_JOBS) --keep-going --output-sync=target THREADS=$(CI_LAYOUT_THREADS) \
-	  ci-function ci-lane ci-top
+	  ci-mutants-top ci-mutants-lane ci-lane ci-top ci-function-top ci-function-lane
 
 # Line and branch coverage counts from RTL freeze on.
-ci-function: ci-function-top ci-function-lane
+ci-function: ci-function-top ci-function-lane ci-mutants-top ci-mutants-lane
 
 ci-function-top:
-	signoff run signoff/rxdsp.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)/ci.rxdsp.function -j $(CI_TOP_CORES)
+	signoff run signoff/rxdsp.toml --only lock,design,bench,coverage --out $(CI_SIGNOFF)/ci.rxdsp.function -j $(CI_BENCH_CORES)
 
 ci-function-lane:
-	signoff run signoff/rxdsp_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)/ci.rxdsp_lane.function -j $(CI_LANE_CORES)
+	signoff run signoff/rxdsp_lane.toml --only lock,design,bench,coverage --out $(CI_SIGNOFF)/ci.rxdsp_lane.function -j $(CI_BENCH_CORES)
+
+ci-mutants-top:
+	signoff run signoff/rxdsp.toml --only mutants --out $(CI_SIGNOFF)/ci.rxdsp.mutants -j $(CI_TOP_MUTANT_CORES)
+
+ci-mutants-lane:
+	signoff run signoff/rxdsp_lane.toml --only mutants --out $(CI_SIGNOFF)/ci.rxdsp_lane.mutants -j $(CI_LANE_MUTANT_CORES)
 
 # placed lane
 ci-lane: rxdsp_lane.check ci-lane-placed ci-lane-vt ci-lane-early equiv-lane
@@ -40,7 +52,7 @@ ci-lane-vt: $(BUILD)/rxdsp_lane/4_place.def
 	python3 scripts/check_vt_share.py $<
 
 ci-lane-early: $(BUILD)/rxdsp_lane/4_place.def
-	signoff run signoff/rxdsp_lane.toml --early $< --out $(CI_SIGNOFF)/ci.rxdsp_lane.early -j $(THREADS)
+	signoff run signoff/rxdsp_lane.toml --early $< --out $(CI_SIGNOFF)/ci.rxdsp_lane.early -j $(CI_EARLY_CORES)
 
 # views of the placed lane, ideal clocks and estimated wires
 $(CI_VIEWS)/rxdsp_lane.lef: $(BUILD)/rxdsp_lane/4_place.odb flow/views.tcl scripts/merge_views.py \
@@ -60,6 +72,6 @@ $(CI_VIEWS)/rxdsp_lane.lef: $(BUILD)/rxdsp_lane/4_place.odb flow/views.tcl scrip
 ci-top: $(CI_VIEWS)/rxdsp_lane.lef
 	$(MAKE) BUILD=$(CI_BUILD) LANE_VIEWS=$(CI_VIEWS) rxdsp.synth
 	signoff run signoff/rxdsp.toml --early $(CI_BUILD)/rxdsp/synth/synth.v -D lane_views=$(CI_VIEWS) \
-	  --out $(CI_SIGNOFF)/ci.rxdsp.early -j $(THREADS)
+	  --out $(CI_SIGNOFF)/ci.rxdsp.early -j $(CI_EARLY_CORES)
 
-.PHONY: ci ci-function ci-function-top ci-function-lane ci-lane ci-lane-placed ci-lane-vt ci-lane-early ci-top
+.PHONY: ci ci-function ci-function-top ci-function-lane ci-mutants-top ci-mutants-lane ci-lane ci-lane-placed ci-lane-vt ci-lane-early ci-top

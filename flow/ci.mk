@@ -7,25 +7,30 @@ CI_BUILD := $(BUILD)/ci
 CI_VIEWS := $(CI_BUILD)/lane_views
 CI_SIGNOFF := $(BUILD)/signoff
 
-# Every part starts at once, the longest paths first. Each level's mutant check is its
-# longest path: a bench build of about five minutes, spent mostly on one C++ file, then the
-# mutant runs and the proofs of the survivor. It runs apart from the bench and coverage
-# checks, so that its build need not queue behind theirs, and the two mutant runs together
-# take the 15 cores of the mutant phase. The sign-off command books four cores for every
+# Each level's mutant check is its longest path: a bench build of about five minutes, spent
+# mostly on one C++ file, then the mutant runs and the proofs of the survivor. It runs apart
+# from the bench and coverage checks, so that its build need not queue behind theirs, and
+# the two mutant runs share the 15 cores of the mutant phase, the top's with its longer
+# survivor proof taking more. The rest has minutes of slack and runs at a lower priority:
+# the bench builds of all four runs would otherwise ask for twice the cores there are, and
+# slow the mutant builds down with them. The sign-off command books four cores for every
 # bench build, so the bench and coverage run needs five to build its two benches side by
-# side. The layout part is off the longest path and gets two threads, with four for each
-# early sign-off.
-CI_JOBS ?= 8
-CI_TOP_MUTANT_CORES ?= 8
-CI_LANE_MUTANT_CORES ?= 7
+# side. The lane's layout is the same at 2 threads as at 8.
+CI_JOBS ?= 9
+CI_TOP_MUTANT_CORES ?= 9
+CI_LANE_MUTANT_CORES ?= 6
 CI_BENCH_CORES ?= 5
 CI_LAYOUT_THREADS ?= 2
 CI_EARLY_CORES ?= 4
+CI_NICE ?= 10
 
 # Every check runs, even after another has failed, and make exits non-zero if any failed.
 ci:
 	$(MAKE) -j $(CI_JOBS) --keep-going --output-sync=target THREADS=$(CI_LAYOUT_THREADS) \
-	  ci-mutants-top ci-mutants-lane ci-lane ci-top ci-function-top ci-function-lane
+	  ci-mutants-top ci-mutants-lane ci-rest
+
+ci-rest:
+	nice -n $(CI_NICE) $(MAKE) ci-lane ci-top ci-function-top ci-function-lane
 
 # Line and branch coverage counts from RTL freeze on.
 ci-function: ci-function-top ci-function-lane ci-mutants-top ci-mutants-lane
@@ -74,4 +79,4 @@ ci-top: $(CI_VIEWS)/rxdsp_lane.lef
 	signoff run signoff/rxdsp.toml --early $(CI_BUILD)/rxdsp/synth/synth.v -D lane_views=$(CI_VIEWS) \
 	  --out $(CI_SIGNOFF)/ci.rxdsp.early -j $(CI_EARLY_CORES)
 
-.PHONY: ci ci-function ci-function-top ci-function-lane ci-mutants-top ci-mutants-lane ci-lane ci-lane-placed ci-lane-vt ci-lane-early ci-top
+.PHONY: ci ci-rest ci-function ci-function-top ci-function-lane ci-mutants-top ci-mutants-lane ci-lane ci-lane-placed ci-lane-vt ci-lane-early ci-top

@@ -7,15 +7,14 @@ CI_BUILD := $(BUILD)/ci
 CI_VIEWS := $(CI_BUILD)/lane_views
 CI_SIGNOFF := $(BUILD)/signoff
 
-# Each level's mutant check is its longest path: a bench build of about five minutes, spent
-# mostly on one C++ file, then the mutant runs and the proofs of the survivor. It runs apart
-# from the bench and coverage checks, so that its build need not queue behind theirs, and
-# the two mutant runs share the 15 cores of the mutant phase, the top's with its longer
-# survivor proof taking more. The rest has minutes of slack and runs at a lower priority:
-# the bench builds of all four runs would otherwise ask for twice the cores there are, and
-# slow the mutant builds down with them. The sign-off command books four cores for every
-# bench build, so the bench and coverage run needs five to build its two benches side by
-# side. The lane's layout is the same at 2 threads as at 8.
+# Each level's mutant check is its longest path: a bench build of about five minutes, mostly
+# one C++ file, then the mutant runs and the proofs of the survivor. It runs apart from the
+# bench and coverage checks and starts at once, and the two mutant runs share the 15 cores
+# of the mutant phase, the top's with the longer survivor proof taking more. Bench and
+# coverage have minutes of slack and run under nice, because four more bench builds would
+# otherwise slow the mutant builds. The sign-off command books four cores for every bench
+# build, so five is the least that builds both benches of a run at once. The layout part
+# ends before the mutant phase begins. The lane's layout is the same at 2 threads as at 8.
 CI_JOBS ?= 9
 CI_TOP_MUTANT_CORES ?= 9
 CI_LANE_MUTANT_CORES ?= 6
@@ -27,10 +26,10 @@ CI_NICE ?= 10
 # Every check runs, even after another has failed, and make exits non-zero if any failed.
 ci:
 	$(MAKE) -j $(CI_JOBS) --keep-going --output-sync=target THREADS=$(CI_LAYOUT_THREADS) \
-	  ci-mutants-top ci-mutants-lane ci-rest
+	  ci-mutants-top ci-mutants-lane ci-lane ci-top ci-bench
 
-ci-rest:
-	nice -n $(CI_NICE) $(MAKE) ci-lane ci-top ci-function-top ci-function-lane
+ci-bench:
+	nice -n $(CI_NICE) $(MAKE) ci-function-top ci-function-lane
 
 # Line and branch coverage counts from RTL freeze on.
 ci-function: ci-function-top ci-function-lane ci-mutants-top ci-mutants-lane
@@ -79,4 +78,4 @@ ci-top: $(CI_VIEWS)/rxdsp_lane.lef
 	signoff run signoff/rxdsp.toml --early $(CI_BUILD)/rxdsp/synth/synth.v -D lane_views=$(CI_VIEWS) \
 	  --out $(CI_SIGNOFF)/ci.rxdsp.early -j $(CI_EARLY_CORES)
 
-.PHONY: ci ci-rest ci-function ci-function-top ci-function-lane ci-mutants-top ci-mutants-lane ci-lane ci-lane-placed ci-lane-vt ci-lane-early ci-top
+.PHONY: ci ci-bench ci-function ci-function-top ci-function-lane ci-mutants-top ci-mutants-lane ci-lane ci-lane-placed ci-lane-vt ci-lane-early ci-top

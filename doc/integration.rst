@@ -522,7 +522,8 @@ for us to close or for the chip team to settle or accept as it stands.
   draw, while the sign-off's simulator does.
 * Saturation of a histogram count at 2^32 samples is out of reach in
   simulation and is not covered.
-* Continuous integration last ran in a fresh clone on commit ``e02a317``,
-  whose files equal those of release 1.0.1 but the runs table, and every
-  step passed in 24 minutes 53 seconds (release-1-0-1), over the 20 minutes
-  that it aims for. Later commits change documents and run records only.
+* Continuous integration now runs each level's mutant check apart and first
+  (ci-2). Its last run passed every step in a fresh clone of ``b349d03`` in
+  21 minutes 17 seconds, while other work kept half of the machine busy. On
+  a quiet machine about 13.5 minutes are expected, against the 20 that it
+  aims for. It has not been timed there.

@@ -7,28 +7,44 @@ CI_BUILD := $(BUILD)/ci
 CI_VIEWS := $(CI_BUILD)/lane_views
 CI_SIGNOFF := $(BUILD)/signoff
 
-# The three parts run side by side on 14 of the 15 cores: three jobs at a time, the top's
-# function run on 8 cores, the lane's on 4 and one layout step on 2. The top's mutant runs
-# are the longest step, so they get the largest share. The lane's layout is the same at 2
-# threads as at 8.
-CI_JOBS ?= 3
-CI_TOP_CORES ?= 8
-CI_LANE_CORES ?= 4
+# Each level's mutant check is its longest path: a bench build of about five minutes, mostly
+# one C++ file, then the mutant runs and the proofs of the survivor. It runs apart from the
+# bench and coverage checks and starts at once, and the two mutant runs share the 15 cores
+# of the mutant phase, the top's with the longer survivor proof taking more. Bench and
+# coverage have minutes of slack and run under nice, because four more bench builds would
+# otherwise slow the mutant builds. The sign-off command books four cores for every bench
+# build, so five is the least that builds both benches of a run at once. The layout part
+# ends before the mutant phase begins. The lane's layout is the same at 2 threads as at 8.
+CI_JOBS ?= 9
+CI_TOP_MUTANT_CORES ?= 9
+CI_LANE_MUTANT_CORES ?= 6
+CI_BENCH_CORES ?= 5
 CI_LAYOUT_THREADS ?= 2
+CI_EARLY_CORES ?= 4
+CI_NICE ?= 10
 
 # Every check runs, even after another has failed, and make exits non-zero if any failed.
 ci:
 	$(MAKE) -j $(CI_JOBS) --keep-going --output-sync=target THREADS=$(CI_LAYOUT_THREADS) \
-	  ci-function ci-lane ci-top
+	  ci-mutants-top ci-mutants-lane ci-lane ci-top ci-bench
+
+ci-bench:
+	nice -n $(CI_NICE) $(MAKE) ci-function-top ci-function-lane lane-tests
 
 # Line and branch coverage counts from RTL freeze on.
-ci-function: ci-function-top ci-function-lane lane-tests
+ci-function: ci-function-top ci-function-lane ci-mutants-top ci-mutants-lane lane-tests
 
 ci-function-top:
-	signoff run signoff/rxdsp.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)/ci.rxdsp.function -j $(CI_TOP_CORES)
+	signoff run signoff/rxdsp.toml --only lock,design,bench,coverage --out $(CI_SIGNOFF)/ci.rxdsp.function -j $(CI_BENCH_CORES)
 
 ci-function-lane:
-	signoff run signoff/rxdsp_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)/ci.rxdsp_lane.function -j $(CI_LANE_CORES)
+	signoff run signoff/rxdsp_lane.toml --only lock,design,bench,coverage --out $(CI_SIGNOFF)/ci.rxdsp_lane.function -j $(CI_BENCH_CORES)
+
+ci-mutants-top:
+	signoff run signoff/rxdsp.toml --only mutants --out $(CI_SIGNOFF)/ci.rxdsp.mutants -j $(CI_TOP_MUTANT_CORES)
+
+ci-mutants-lane:
+	signoff run signoff/rxdsp_lane.toml --only mutants --out $(CI_SIGNOFF)/ci.rxdsp_lane.mutants -j $(CI_LANE_MUTANT_CORES)
 
 # placed lane
 ci-lane: rxdsp_lane.check ci-lane-placed ci-lane-vt ci-lane-early equiv-lane
@@ -40,7 +56,7 @@ ci-lane-vt: $(BUILD)/rxdsp_lane/4_place.def
 	python3 scripts/check_vt_share.py $<
 
 ci-lane-early: $(BUILD)/rxdsp_lane/4_place.def
-	signoff run signoff/rxdsp_lane.toml --early $< --out $(CI_SIGNOFF)/ci.rxdsp_lane.early -j $(THREADS)
+	signoff run signoff/rxdsp_lane.toml --early $< --out $(CI_SIGNOFF)/ci.rxdsp_lane.early -j $(CI_EARLY_CORES)
 
 # views of the placed lane, ideal clocks and estimated wires
 $(CI_VIEWS)/rxdsp_lane.lef: $(BUILD)/rxdsp_lane/4_place.odb flow/views.tcl scripts/merge_views.py \
@@ -60,6 +76,6 @@ $(CI_VIEWS)/rxdsp_lane.lef: $(BUILD)/rxdsp_lane/4_place.odb flow/views.tcl scrip
 ci-top: $(CI_VIEWS)/rxdsp_lane.lef
 	$(MAKE) BUILD=$(CI_BUILD) LANE_VIEWS=$(CI_VIEWS) rxdsp.synth
 	signoff run signoff/rxdsp.toml --early $(CI_BUILD)/rxdsp/synth/synth.v -D lane_views=$(CI_VIEWS) \
-	  --out $(CI_SIGNOFF)/ci.rxdsp.early -j $(THREADS)
+	  --out $(CI_SIGNOFF)/ci.rxdsp.early -j $(CI_EARLY_CORES)
 
-.PHONY: ci ci-function ci-function-top ci-function-lane ci-lane ci-lane-placed ci-lane-vt ci-lane-early ci-top
+.PHONY: ci ci-bench ci-function ci-function-top ci-function-lane ci-mutants-top ci-mutants-lane ci-lane ci-lane-placed ci-lane-vt ci-lane-early ci-top

@@ -220,7 +220,7 @@ Commands
 The heat map dump needs the GUI module, hence ``-gui`` with the offscreen
 platform. ``scripts/ir_path.py`` exits 1 on a missing file or a line that it
 cannot read; ``tests/cases/ir_path/`` holds a current file with a short row,
-on which it fails as ``tests/cases/ir_path/short_row.expect`` says. The case
-is not yet in ``make check-cases``. The heat map keeps the worst node of each
+on which it fails as ``tests/cases/ir_path/short_row.expect`` says. ``make check-cases``
+runs it as ``case-ir-short-row``. The heat map keeps the worst node of each
 0.1 um bin, so on M1 and M2 two nodes of one rail may share a bin; the
 figures above from M5 up are single nodes.

@@ -225,8 +225,8 @@ reports. It failed, as it must, on the two bad inputs of
 ``tests/cases/power_split/``: a report that counts the tree buffer of a small
 netlist as logic (exit 1, ``clock 0.007 mW against the report's 0.000 mW``)
 and a table cut off in its last line (exit 1, ``cannot parse``). Their
-``.expect`` files give the messages; the cases are not yet in
-``make check-cases``. No power was measured on a changed design, so every
+``.expect`` files give the messages, and ``make check-cases`` runs both
+(``case-power-clock-as-logic``, ``case-power-truncated``). No power was measured on a changed design, so every
 saving above is an estimate. Glitch power is not in the sign-off's figures.
 
 Commands::

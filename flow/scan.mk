@@ -18,6 +18,8 @@ $(foreach level,$(SCAN_LEVELS),scan-shift-$(level)): scan-shift-%:
 
 # A chain list with the lengths of chains 5 and 7 moved, and the lane with the outputs of
 # chains 3 and 4 swapped. Each case must fail on exactly its two chains.
+# The chain list is the routed lane's build/rxdsp_lane/scan_chains.txt with chain 5 two
+# flops longer and chain 7 two shorter, and is renewed so whenever the chains change.
 SCAN_FAILING_lengths := 5 7
 SCAN_FAILING_swap := 3 4
 scan-shift-tests:

@@ -239,6 +239,9 @@ the check named must pass on the rebuilt lane before the finding is closed.
        FF, the port registers' offset from the mean, 350 ps and 80 ps.
      - after layout: ``make flat-timing``, ``make check-clocks``,
        ``make lane-budgets`` and sign-off's clocks check, at SS and FF
+       Result (release-1-1): flat ``pe`` and trims +52.6 ps at SS, sample
+       window +184.8 ps setup and +129.3 ps hold, every budget and
+       sign-off's clocks check pass at SS and FF.
    * - G2
      - Balancing across a gate depends on the tree builder, not on its skew
        target. Unbalanced, a gated flop comes 100 to 150 ps late, over the
@@ -250,6 +253,8 @@ the check named must pass on the rebuilt lane before the finding is closed.
        arrival. No bad input with a clock cell that the check cannot trace
        has been added.
      - after layout: ``make check-clocks`` on the rebuilt lane
+       Result (release-1-1): ``lane_clk`` 303.6 ps insertion and 50.8 ps
+       skew at SS, flat at the top too.
    * - G3
      - One gate for 832 coefficient flops across the datapath needs a second
        full-width tree under it, so the coefficient and threshold paths lose
@@ -260,6 +265,7 @@ the check named must pass on the rebuilt lane before the finding is closed.
        its own indices, plus the threshold gate.
      - after layout: setup at SS of the paths from ``offset``, ``skew``,
        ``tap``, ``bound`` and ``unreachable`` into the datapath
+       Result (release-1-1): lane setup +21.8 ps at SS, flat +20.9 ps.
    * - G4
      - A register written outside its gate's enable goes stale: a write one
        cycle after ``update_valid``, ``unreachable`` computed from ``bound``,
@@ -288,6 +294,10 @@ the check named must pass on the rebuilt lane before the finding is closed.
      - ``make lane-tests`` and its bad input in ``tests/cases/lane_tests``
        (``make case-lane-tests``). Sign-off's mutants on the new RTL are
        still to be run.
+       Result (release-1-1): sign-off's mutants on the new lane RTL catch
+       96.7% and 90%; survivors 26 (a ``bound`` bit stuck at 1), 100
+       (``level_write`` inverted in ``threshold_load``) and 106
+       (``write_enable`` stuck at 1 in a word gate's enable) stay listed.
    * - G6
      - The plan bounded the mean arrival from one side and at SS only. Port
        registers ahead of the mean lose margin to a late gated set, delay
@@ -299,6 +309,9 @@ the check named must pass on the rebuilt lane before the finding is closed.
      - after layout: sign-off's clocks check at SS and FF with the offsets
        of ``sample_fall``, ``odd_fall``, ``pe`` and the trims from the mean,
        before and after
+       Result (release-1-1): ``sample_fall`` 37.2 ps from the mean at SS
+       (41.6 ps in 1.0.1), 19.3 ps at TT and 10.8 ps at FF, against 47
+       ps.
    * - G7
      - Enable timing at SS: about 740 ps less the lead for a storage word's
        enable of about 500 ps.
@@ -307,6 +320,8 @@ the check named must pass on the rebuilt lane before the finding is closed.
        registered index. A one-hot word select is the fallback below
        100 ps.
      - after layout: sign-off's gating slack at SS and hold at FF
+       Result (release-1-1): sign-off's slack, gating checks included,
+       passes in both modes at SS, TT and FF.
    * - G8
      - Resets and the wrapper opening during reset hold as traced, but the
        tests left out the minimum length with the gates shut, both resets
@@ -343,6 +358,8 @@ the check named must pass on the rebuilt lane before the finding is closed.
        constraints and sign-off's crossing scheme match.
      - after layout: sign-off's crossings check and ``make equiv-lane`` on
        the gated netlist
+       Result (release-1-1): crossings 8 of 8, equivalence and the RTL
+       check pass.
    * - G12
      - The 4.4 mW rests on a 2% update rate, on leaf buffers that go away
        with the flops, and leaves out the D pins of stopped flops.
@@ -351,6 +368,8 @@ the check named must pass on the rebuilt lane before the finding is closed.
        updates open none. The figures stay estimates.
      - after layout: sign-off's power of the routed lane on the workload,
        split by group, then block power against 172 mW
+       Result (release-1-1): lane 22.67 mW against 27.09 mW, block in the
+       release record.
    * - G13
      - The plan said the timer passes no clock through a gate whose test
        enable is 1, which the kit's ICG contradicts.
@@ -359,18 +378,24 @@ the check named must pass on the rebuilt lane before the finding is closed.
        gated flops are timed and hold-repaired in shift mode like any other.
      - after layout: the clock at a gated flop in shift mode, sign-off's
        slack in shift mode at SS and FF, and ``make scan-shift``
+       Result (release-1-1): shift slack passes at every corner, and
+       ``make scan-shift`` flushes all 16 and 72 chains.
    * - G14
      - Capture mode and the chains with gated flops.
      - none
      - Holds. ``scan_en`` falls before the low phase ahead of the capture
        edge.
      - after layout: ``make capture-timing`` and ``make scan-shift``
+       Result (release-1-1): capture lane +0.715 ns setup (SS), +13.1 ps
+       hold (FF); block flat +1.611 ns and +11.9 ps.
    * - G15
      - The storage gates land beside the Gray launch and capture flops and
        can push them apart.
      - none
      - Holds, as the pointers keep the free clock.
      - after layout: ``make check-gray``, and ``test=wander``
+       Result (release-1-1): all 24 buses pass, worst spread 69.1 ps and
+       path 291.7 ps at SS; ``test=wander`` passes.
    * - G16
      - Removing the word multiplexers takes the starting utilization out of
        its band, and the plan left the outline open.
@@ -380,6 +405,8 @@ the check named must pass on the rebuilt lane before the finding is closed.
        the new synthesis otherwise, with everything at the top that follows.
      - the floorplan check in continuous integration after the new
        synthesis
+       Result (release-1-1): the synthesis gave 54.3%, so the lane is
+       98.82 um square at 58.0% and the top follows (``doc/plan.rst``).
    * - G17
      - A gate on the coefficient buffer's storage puts port registers of the
        core tree on a gated branch for about 0.2 mW.
@@ -401,3 +428,4 @@ the check named must pass on the rebuilt lane before the finding is closed.
        bench drives ``scan_en`` to 0.
      - ``make lane-tests``, ``make xcheck``, the testbench's runs on the
        RTL, and after layout: sign-off's gate-level runs
+       Result (release-1-1): sign-off's gate-level runs pass at the lane.

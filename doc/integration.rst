@@ -279,17 +279,19 @@ Layer   Top                                   Lane partition
 M1, M2  rails on every row                    rails on every row
 M5      0.120 wide, 2.16 pitch                the same
 M6      0.288 wide, 4.32 pitch                the same, and the supply pins
-M7      0.544 wide, 10.8 pitch, landing on
-        the partitions' M6 pins
-M8      1.6 wide, 40 pitch through the bump
-        rows, and a second row of each net
-        10 um south of each bump row, which
-        feeds the north strip
-M9      1.6 wide, 40 pitch, the supply pins
+M7      0.544 wide, 9.216 pitch (a twelfth
+        of the partition step), a VSS and
+        VDD pair astride each partition's
+        middle, landing on its M6 pins
+M8      2.0 wide, 8 pitch for each net, 4 um
+        apart; every fifth strap carries the
+        bump row
+M9      2.0 wide, 8 pitch for each net, the
+        supply pins
 ======  ====================================  ==========================================
 
-VDD and VSS straps alternate on every layer, and on M9 the two nets stand
-20 um apart. The SRAMs' supply pins on M4 meet the top's M5 straps.
+VDD and VSS straps alternate on every layer, and on M8 and M9 the two nets
+stand 4 um apart, half of each layer taken by power. The SRAMs' supply pins on M4 meet the top's M5 straps.
 
 The 3% static drop that each rail is allowed is shared between the levels,
 because their drops add: 0.5% (3.5 mV) in a partition and 2.5% (17.5 mV) at
@@ -298,9 +300,9 @@ M9 straps, every 40 um on each net, with VDD and VSS offset by 20 um in both
 directions:
 
 ======  ======================================  ======================================  =====
-Net     Columns x (14)                          Rows y (4)                              Sites
+Net     Columns x                               Rows y (4)                              Sites
 ======  ======================================  ======================================  =====
-VDD     31.08 + 40i, i = 0 to 13                31.08, 71.08, 111.08, 151.08            56
+VDD     31.08 + 40i, i = 0 to 12                31.08, 71.08, 111.08, 151.08            52
 VSS     11.08 + 40i, i = 0 to 13                11.08, 51.08, 91.08, 131.08             56
 ======  ======================================  ======================================  =====
 
@@ -318,10 +320,10 @@ the 12.
 =============================  ======  ======================  ===============
 Figure                         Limit   Measured                Run
 =============================  ======  ======================  ===============
-power of the block, workload           185.3 mW                signoff-top-7
-power of one partition                 27.1 mW                 signoff-lane-10
-static drop, top               2.5%    VDD 2.49%, VSS 2.14%    signoff-top-7
-static drop, partition         0.5%    VDD 0.14%, VSS 0.17%    signoff-lane-10
+power of the block, workload           167.7 mW                release-1-1
+power of one partition                 22.7 mW                 release-1-1
+static drop, top               2.5%    VDD 0.82%, VSS 0.93%    release-1-1
+static drop, partition         0.5%    VDD 0.14%, VSS 0.17%    release-1-1
 =============================  ======  ======================  ===============
 
 Power is measured at the typical corner on the 40,000-cycle workload, with the
@@ -489,12 +491,11 @@ for us to close or for the chip team to settle or accept as it stands.
   reload itself carries the written value. The interface leaves the reload's
   start cycle free, so both counts are correct, and no write is lost or
   reordered.
-* The top's VDD drop is 2.49% (17.4 mV) against its share of 2.5%, in the
-  middle of lane 2 (signoff-top-7), where the partition's own power comes on
-  top of the top's grid. With the partition's 0.14% (signoff-lane-10) the
-  block takes 2.63% of the 3% on VDD. The figure rests on the assumed bump
-  map and on the assumed SRAM power, so a sparser map, more SRAM power or
-  any change of the top's grid must be judged against it.
+* The top's worst drop is 0.93% (6.5 mV, VSS) against its share of 2.5%,
+  at the deskew SRAMs (release-1-1; 2.49% on VDD in the middle of lane 2 in
+  release 1.0.1). With the partition's 0.17% the block takes about 1.1% of
+  the 3%. The figure rests on the assumed bump map and on the assumed SRAM
+  power, so a sparser map or more SRAM power must be judged against it.
 * The bump map is our assumption and must be confirmed or replaced by the
   real one (see Power).
 * Both SRAM types have typical timing views only, no power view and no

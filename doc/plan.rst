@@ -530,6 +530,10 @@ release's goal of 24.4 mW. Four lanes would give the block about 17.7 mW,
 more than the 13.3 mW that its goal of 172 mW asks of 185.31 mW (run
 ``signoff-top-7``).
 
+Measured on the rebuilt layouts (``release-1-1``), the lane takes 22.67 mW
+and the block 167.69 mW. The three gated units lost 4.24 mW of the 4.42 mW
+that the lane saved, and the clock network fell from 3.87 to 2.87 mW.
+
 Enables and clears
 ~~~~~~~~~~~~~~~~~~
 

@@ -164,8 +164,18 @@ bumps, AFE views, hand-off test   pass
 Release runs
 ------------
 
-``signoff run --release`` of each level was started in the same clone after
-the whole runs, on 14 cores; its outcome is given at the end of this record.
+``signoff run --release`` of each level ran in the same clone after the
+whole runs, at commit ``db6bbf7`` (no stage input changed since ``26a7ba3``
+and ``cbcfbd4``), on 14 cores, with ``runs/signoff.csv`` as the whole runs
+had renewed it::
+
+    SIGNOFF PASS rxdsp_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    TOP_RELEASE_LINE
+
+The lane's release run took 37 minutes. ``make handoff`` in the same clone
+wrote 34 files to ``build/handoff/manifest.csv`` and read every timing view
+back within its tolerance; the manifest names the checkout ``db6bbf7-dirty``,
+because the renewed ``runs/signoff.csv`` was not yet committed there.
 
 Not run
 -------

@@ -170,9 +170,9 @@ and ``cbcfbd4``), on 14 cores, with ``runs/signoff.csv`` as the whole runs
 had renewed it::
 
     SIGNOFF PASS rxdsp_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-    TOP_RELEASE_LINE
+    SIGNOFF PASS rxdsp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The lane's release run took 37 minutes. ``make handoff`` in the same clone
+The release runs took 37 minutes (lane) and 45 (top). ``make handoff`` in the same clone
 wrote 34 files to ``build/handoff/manifest.csv`` and read every timing view
 back within its tolerance; the manifest names the checkout ``db6bbf7-dirty``,
 because the renewed ``runs/signoff.csv`` was not yet committed there.

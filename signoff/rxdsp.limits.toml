@@ -75,7 +75,8 @@ min = 55
 figure = "bench_slips"
 max = 0
 
-# Outline at RTL freeze: 52% starting utilization of everything placed, at 10:3
+# Outline: 52% starting utilization of everything placed, at 10:3, derived again for the
+# gated lane (538.704 x 163.08 um)
 [[goal]]
 figure = "die_area_um2"
-max = 92920
+max = 87852

@@ -35,7 +35,7 @@ ir_drop_pct = 0.5
 figure = "bench_pe_latency_cycles"
 max = 14
 
-# Outline at RTL freeze: 58% starting utilization, square
+# Outline: 58% starting utilization, square, derived again for the gated lane (98.82 um)
 [[goal]]
 figure = "die_area_um2"
-max = 10420
+max = 9766

@@ -15,8 +15,10 @@
 # A stage is redone when the content of one of its inputs changes: each stage keeps a
 # list of its inputs' hashes, which is rewritten only when it differs.
 
-# Runs are pinned to eight threads so that they repeat.
+# Runs are pinned to eight threads so that they repeat. Sign-off's figures don't depend on
+# its core count, so its runs take more.
 THREADS ?= 8
+SIGNOFF_CORES ?= 14
 
 # the kit, and a Python 3 with KLayout's module for the GDS merge
 FLOW_HOME ?= /opt/orfs/flow
@@ -205,11 +207,11 @@ views: rxdsp_lane.views
 # project's own checks, then the release runs. Every step runs, and any miss fails the target.
 signoff: gds layout_picture
 	@status=0; \
-	signoff run signoff/rxdsp_lane.toml -j $(THREADS) || status=1; \
-	signoff run signoff/rxdsp.toml -j $(THREADS) || status=1; \
+	signoff run signoff/rxdsp_lane.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/rxdsp.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) -k signoff-scripts || status=1; \
-	signoff run signoff/rxdsp_lane.toml --release --out $(BUILD)/signoff/rxdsp_lane.release -j $(THREADS) || status=1; \
-	signoff run signoff/rxdsp.toml --release --out $(BUILD)/signoff/rxdsp.release -j $(THREADS) || status=1; \
+	signoff run signoff/rxdsp_lane.toml --release --out $(BUILD)/signoff/rxdsp_lane.release -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/rxdsp.toml --release --out $(BUILD)/signoff/rxdsp.release -j $(SIGNOFF_CORES) || status=1; \
 	exit $$status
 
 # the project's own checks of what the sign-off command does not measure, and their bad inputs

@@ -36,8 +36,8 @@ The latest sink moved from a lane to the top's own histogram bank.
 
 ``scripts/clock_split.tcl`` loads the flat top as that check does (both
 routed netlists and SPEF files, the release constraints, which did not
-change between the releases) at SS in the functional mode, one corner per
-session. It prints the late arrival at each clock mux, partition pin and
+change between the releases) in the functional mode, one corner per
+session, SS for the tables and FF for the paragraph after them. It prints the late arrival at each clock mux, partition pin and
 balance chain, the mean and latest sink of each group, and the clock paths
 of the latest sinks and of the worst ``pe`` and trim outputs. It gives the
 check's figures again (476.0 and 546.2 ps, lane trees 285.2 and 304.9 ps,
@@ -73,6 +73,12 @@ Split lines of the session::
     1.0.1  core_clk top own       3257 sinks mean  446.4 latest  458.2  u_align.g_lane[2].u_lane.history[217]$_DFF_P_/CLK
     1.1    core_clk top own       3257 sinks mean  515.6 latest  546.2  u_hist.g_bank[3].u_bank.write_bin[0]$_DFFE_PP_/CLK
 
+At FF the pattern is the same: the flat insertion went from 285.3 to
+326.4 ps (latest sink in lane 0, then in ``u_hist``), the balance chain of
+``u_lane1`` from 28.9 to 71.2 ps and the lane's core tree from the pin from
+143.2 to 173.4 ps. Flat hold at FF read +9.5 and +11.9 ps, as in the release
+records.
+
 Clock path of a lane core register in 1.1. The 1.0.1 path has one trunk
 buffer and three balance buffers fewer, and one more buffer in the lane's
 core tree::
@@ -100,8 +106,7 @@ The lane clock and ``pe``
 The top puts no cell on a lane clock between the block pin and the
 partition pin. The path report gives 2.2 to 2.7 ps at the block pin, from
 the input driver, and the lane's mux next, so the whole change is inside the
-lane.
-Worst output of each release at SS, ``u_lane1``:
+lane. Worst output of each release at SS, ``u_lane1``:
 
 ==================================  =================  ==============  =========
 Part                                1.0.1              1.1             Change
@@ -122,9 +127,9 @@ The lane's tree builder log shows the tree that the clock gates left::
 
 The gated flops hang on small leaves behind their gates (most of 16 to 25
 pins, where the 1.0.1 leaves drove about 40), so the tree has half again as
-many leaf buffers and one more level above them. The ungated port registers pass that level
-too, one more BUFx12 (``clkbuf_5_6__f``), and so ``pe`` and the trims lose
-38 ps of clock. The plan asks that the ungated tree keep its release 1.0
+many leaf buffers and one more level above them. The ungated port registers
+pass that level too, one more BUFx12 (``clkbuf_5_6__f``), and so ``pe`` and
+the trims lose 38 ps of clock. The plan asks that the ungated tree keep its release 1.0
 arrival at the port registers (``doc/plan.rst``, Clock tree, and design
 review G1). The built tree does not.
 
@@ -156,8 +161,8 @@ The core clock's 70.2 ps comes from four parts.
    levels to 7 to 15 and its leaf buffers from 124 to 129. We did not find
    out why the builder chose the extra level. The stage delays on the trunk
    are no slower than in 1.0.1 (its slowest stage went from 57.9 to 51.0 ps),
-   so the wires, the M7 straps of the new grid and the layers are no part
-   of it.
+   so we see no sign that the wires, the M7 straps of the new grid or the
+   layers slowed it.
 #. The top's own latest sink now lies 30.6 ps past their mean (11.8 ps in
    1.0.1), in ``u_hist`` behind its clock gate, where one tree buffer drives
    45 fF at a 62 ps slew. The flat figure is therefore 11.9 ps past the
@@ -253,7 +258,8 @@ Estimated gain, from the 1.1 figures:
   limit. How far the top's own registers can come down was not measured,
   so 427 ps is an estimate. The trunk (243 to 246 ps) and the lane's core
   tree without the chain (about 168 ps) put the lane sinks near 415 ps.
-* Release 1.0.1 would have gained 49.2 ps the same way (two buffers).
+* In release 1.0.1 the lanes' core sinks would have come 49.2 ps earlier
+  the same way (two buffers).
 * ``pe`` and the trims gain nothing. The lane clock keeps its tree.
 
 We found no cheap fix for ``pe``. The lost 38 ps are the extra level of the
@@ -270,9 +276,9 @@ Not checked
 
 The candidate was not run through a layout, so shift-mode hold after
 repair, the top's rebalanced tree, the Gray bus check and sign-off's clocks
-check on a rebuilt lane are unknown. Only SS was loaded. FF and TT were not
-split. We did not find why the top's trunk gained a level (the builder's
-level choice was not traced) or why the ``u_hist`` branch is 30 ps late.
+check on a rebuilt lane are unknown. SS and FF were loaded, TT was not. We
+did not find why the top's trunk gained a level (the builder's level choice
+was not traced) or why the ``u_hist`` branch is 30 ps late.
 The mean and latest arrivals here are late arrivals, while
 ``check_clocks.tcl`` takes the mean from the middle of early and late, so
 the means differ slightly from its skew figures.

@@ -37,9 +37,10 @@ The latest sink moved from a lane to the top's own histogram bank.
 ``scripts/clock_split.tcl`` loads the flat top as that check does (both
 routed netlists and SPEF files, the release constraints, which did not
 change between the releases) in the functional mode, one corner per
-session, SS for the tables and FF for the paragraph after them. It prints the late arrival at each clock mux, partition pin and
-balance chain, the mean and latest sink of each group, and the clock paths
-of the latest sinks and of the worst ``pe`` and trim outputs. It gives the
+session, SS for the tables and FF for the paragraph after them. It prints
+the late arrival at each clock mux, partition pin and balance chain, the
+mean and latest sink of each group, and the clock paths of the latest sinks
+and of the worst ``pe`` and trim outputs. It gives the
 check's figures again (476.0 and 546.2 ps, lane trees 285.2 and 304.9 ps,
 flat setup +21.3 and +20.9 ps). A session in plain OpenROAD gave 546.6 ps
 for the top's own latest sink of 1.1. It reads no arrival at a hierarchical

@@ -59,7 +59,7 @@ set root [late u_clock_mux.u_mux/Y]
 lassign [sinks core_clk ""] count mean latest latest_pin
 puts [format "core_clk top mux out %7.1f" $root]
 puts [format "core_clk top own      %5d sinks mean %6.1f latest %6.1f  %s" $count $mean $latest $latest_pin]
-set paths [list $latest_pin]
+set top_latest $latest_pin
 foreach lane $lanes {
   set pin [pin_late $lane/core_clk $lane/u_core_clock_mux.u_mux/A1]
   set mux [late $lane/u_core_clock_mux.u_mux/Y]
@@ -67,7 +67,6 @@ foreach lane $lanes {
   lassign [sinks core_clk $lane/] count mean latest latest_pin
   puts [format "core_clk %s pin %6.1f mux in %6.1f mux out %6.1f balanced %6s  %4d sinks mean %6.1f latest %6.1f (pin to latest %5.1f)  %s" \
     $lane $pin [late $lane/u_core_clock_mux.u_mux/A1] $mux [expr {$balance eq "" ? "-" : [format %.1f $balance]}] $count $mean $latest [expr {$latest - $pin}] $latest_pin]
-  lappend paths $latest_pin
 }
 
 # lane clocks and the pe registers
@@ -85,7 +84,7 @@ foreach lane $lanes {
 }
 
 # clock paths: the top's latest sink, and a partition's core registers through their pin
-set cell [get_cells -of_objects [get_pins [lindex $paths 0]]]
+set cell [get_cells -of_objects [get_pins $top_latest]]
 report_checks -path_delay max -from $cell -format full_clock_expanded -group_path_count 1 -fields {fanout cap slew}
 foreach lane $lanes {
   report_checks -path_delay max -from [get_pins $lane/u_stream.u_decision.read_data_q*/CLK] \

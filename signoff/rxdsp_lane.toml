@@ -148,3 +148,44 @@ max = 0.5
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.010
+
+# clock gate faults that change no output, caught by the unit testbenches' edge counts
+[[fault]]
+patch = "tests/cases/faults/coef_gate_open.patch"
+command = "make lane-tests"
+says = "coefficient gate 0 (index 0) passed 1 edges, expected 0"
+
+[[fault]]
+patch = "tests/cases/faults/threshold_gate_open.patch"
+command = "make lane-tests"
+says = "threshold gate passed 1 edges, expected 0"
+
+[[fault]]
+patch = "tests/cases/faults/gate_reset_inverted.patch"
+command = "make lane-tests"
+says = "coefficient gate 0 (index 0) passed 0 edges, expected 1"
+
+[[fault]]
+patch = "tests/cases/faults/word_gate_no_pointer.patch"
+command = "make lane-tests"
+says = "decision word 1 gate passed 1 edges, expected 0"
+
+[[fault]]
+patch = "tests/cases/faults/word_gate_reset_high.patch"
+command = "make lane-tests"
+says = "decision word 0 gate passed 1 edges, expected 0"
+
+[[fault]]
+patch = "tests/cases/faults/word_gate_test_high.patch"
+command = "make lane-tests"
+says = "decision word 0 gate passed 1 edges, expected 0"
+
+[[fault]]
+patch = "tests/cases/faults/threshold_load_no_reset.patch"
+command = "make lane-tests"
+says = "clock gate mismatches"
+
+[[fault]]
+patch = "tests/cases/faults/threshold_load_no_level.patch"
+command = "make lane-tests"
+says = "clock gate mismatches"

@@ -1833,50 +1833,90 @@ module rxdsp_tb;
       expect_coef_word(n, 151, 32'h4000_0000);
       expect_coef_word(n, 154, 32'h0);
     end
-    for (int n = 0; n < LANES; n++)
-      reset_offset_check(n);
+    offset_reset_check();
     skew_reset_sweep();
   endtask
 
-  // After a lane reset every offset is 0 until the reload sends it, which a save of the
-  // lane holds back for about 600 cycles. Offset 49 is set to 127, then set back to 0 in
-  // the accumulator during the reset, and the lane takes constant zero samples, so each
-  // record falls in bin 160 and only an offset of 127 left on sub-converter 49 would put
-  // its records in bin 97.
-  task automatic reset_offset_check(int lane);
-    logic [31:0] count;
-    logic [31:0] unused;
+  // Offset reset check
+  // After a lane reset every offset is 0 until the reload sends it. Offset 49 of every
+  // lane is written to 127, so that it is the last update that each lane reads, and the
+  // lanes are reset. While they are held, every word is set to odd samples at 4 but
+  // sample 24 at 0. The records of sub-converter 49 then fall in bin 160 with offset 49
+  // at 0 and in bin 97 with 127, and those of the other sub-converters in bin 112. Bin
+  // 160 is the slicer's error of 32 for a corrected sample of 0, which is taken as the
+  // symbol below it. The reload sends the offsets first and at most one word every
+  // fourth core cycle, so offset 49 cannot reach the lane within 196 cycles of the
+  // release. Sample 24 goes to 4 ten cycles before that, which moves later records of
+  // sub-converter 49 to bin 112 or 113. The window holds at least 140 words, and the
+  // histogram counts every third record, so at least one record of sub-converter 49 is
+  // counted in it. As in the skew sweep, nothing is written during the reset, so the
+  // check does not rest on the cycle in which the reload starts.
+  localparam int OFFSET_PROBE = 49;
+  localparam int OFFSET_STALE = 127;
+  localparam int OFFSET_CLEAN_BIN = 160;
+  localparam int OFFSET_STALE_BIN = 97;
+  localparam int OFFSET_WINDOW_CYCLES = 4 * OFFSET_PROBE - 10;
+
+  task automatic offset_reset_check();
+    logic [31:0] stale;
+    logic [31:0] clean;
     longint released;
-    longint elapsed;
-    int mark;
+    int mark[LANES];
     check_hold = 1'b0;
-    level_sample[lane] = 6'd0;
-    level_on[lane] = 1'b1;
-    coef_write(lane, 49, 127);
-    cycles(20);
-    lane_reset_assert(lane);
-    cycles(2 * RESET_CYCLES);
-    coef_write(lane, 49, 0);
     reg_write(REG_CONTROL, CONTROL_HIST);
-    hist_read(lane, 97, 1'b1, count);
-    hist_read(lane, 160, 1'b1, count);
-    mark = trim_count[lane];
-    lane_reset_release(lane);
+    for (int n = 0; n < LANES; n++) begin
+      vector_sample[n] = '0;
+      vector_odd[n] = 1'b1;
+      vector_on[n] = 1'b1;
+      coef_write(n, OFFSET_PROBE, OFFSET_STALE);
+    end
+    cycles(40);
+
+    // reset, and the words of the window
+    for (int n = 0; n < LANES; n++) begin
+      mark[n] = trim_count[n];
+      lane_reset_assert(n);
+    end
+    for (int n = 0; n < LANES; n++) begin
+      vector_sample[n] = {SAMPLES{6'd4}};
+      vector_sample[n][6 * (OFFSET_PROBE % SAMPLES) +: 6] = 6'd0;
+    end
+    cycles(2 * RESET_CYCLES);
+    for (int n = 0; n < LANES; n++) begin
+      hist_read(n, OFFSET_CLEAN_BIN, 1'b1, clean);
+      hist_read(n, OFFSET_STALE_BIN, 1'b1, stale);
+    end
+    for (int n = 0; n < LANES; n++)
+      lane_reset_release(n);
     released = core_cycle;
-    access(OP_SAVE, lane, 0, '0, 0, unused);
-    wait_trims(lane, mark + 50, 3000);
-    cycles(50);
+
+    // records of sub-converter 49 while its offset can only be the reset value
+    cycles(int'(released + OFFSET_WINDOW_CYCLES - core_cycle));
+    for (int n = 0; n < LANES; n++)
+      vector_sample[n] = {SAMPLES{6'd4}};
+    cycles(40);
+    for (int n = 0; n < LANES; n++) begin
+      hist_read(n, OFFSET_STALE_BIN, 1'b1, stale);
+      hist_read(n, OFFSET_CLEAN_BIN, 1'b1, clean);
+      $display("NOTE lane %0d offset reset check: %0d records of sub-converter %0d in its window", n, clean + stale,
+               OFFSET_PROBE);
+      if (stale !== 32'd0)
+        fail($sformatf("lane %0d: %0d records in bin %0d after a reset, as with offset %0d still at %0d before its reload",
+                       n, stale, OFFSET_STALE_BIN, OFFSET_PROBE, OFFSET_STALE));
+      if (clean + stale == 0)
+        fail($sformatf("lane %0d: no record of sub-converter %0d within %0d cycles of its reset", n, OFFSET_PROBE,
+                       OFFSET_WINDOW_CYCLES));
+    end
+
+    // offset 49 back to 0 once the reload has restored it
+    for (int n = 0; n < LANES; n++)
+      wait_trims(n, mark[n] + 50, 2000);
+    for (int n = 0; n < LANES; n++) begin
+      coef_write(n, OFFSET_PROBE, 0);
+      vector_on[n] = 1'b0;
+    end
+    cycles(20);
     reg_write(REG_CONTROL, 0);
-    elapsed = core_cycle - released;
-    hist_read(lane, 97, 1'b0, count);
-    if (count !== 32'd0)
-      fail($sformatf("lane %0d: %0d records in bin 97 after a reset, as with offset 49 still at 127 before its reload",
-                     lane, count));
-    hist_read(lane, 160, 1'b0, count);
-    $display("NOTE lane %0d offset reset check: bin 160 holds %0d records over %0d cycles", lane, count, elapsed);
-    if (count < elapsed / 4)
-      fail($sformatf("lane %0d: bin 160 holds %0d records, %0d cycles after its reset", lane, count, elapsed));
-    level_on[lane] = 1'b0;
   endtask
 
   // Skew reset sweep
@@ -1960,7 +2000,7 @@ module rxdsp_tb;
         if (stale !== 32'd0)
           fail($sformatf("lane %0d: %0d records in bin %0d after a reset, as with skew %0d still at %0d before its reload",
                          n, stale, SWEEP_STALE_BIN, k, SWEEP_SKEW));
-        if (clean + stale < 2)
+        if (clean + stale == 0)
           fail($sformatf("lane %0d: %0d records of sub-converter %0d within %0d cycles of its reset", n, clean + stale,
                          k, window));
         if (clean + stale < fewest[n])

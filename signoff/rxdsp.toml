@@ -106,3 +106,58 @@ max = 2.0
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.010
+
+# Stuck coefficient write enables, one lane each. A stuck-at-1 enable writes the lane's
+# last update again after a reset, which the histogram run's reset checks catch. An
+# offset that never takes an update fails the datapath run.
+[[fault]]
+patch = "tests/cases/faults/offset49_stuck1_lane0.patch"
+fails = "bench:run/test=histogram"
+
+[[fault]]
+patch = "tests/cases/faults/offset49_stuck1_lane1.patch"
+fails = "bench:run/test=histogram"
+
+[[fault]]
+patch = "tests/cases/faults/offset49_stuck1_lane2.patch"
+fails = "bench:run/test=histogram"
+
+[[fault]]
+patch = "tests/cases/faults/offset49_stuck1_lane3.patch"
+fails = "bench:run/test=histogram"
+
+[[fault]]
+patch = "tests/cases/faults/offset49_stuck0_lane0.patch"
+fails = "bench:run/test=datapath"
+
+[[fault]]
+patch = "tests/cases/faults/offset49_stuck0_lane1.patch"
+fails = "bench:run/test=datapath"
+
+[[fault]]
+patch = "tests/cases/faults/offset49_stuck0_lane2.patch"
+fails = "bench:run/test=datapath"
+
+[[fault]]
+patch = "tests/cases/faults/offset49_stuck0_lane3.patch"
+fails = "bench:run/test=datapath"
+
+[[fault]]
+patch = "tests/cases/faults/skew21_stuck1_lane0.patch"
+fails = "bench:run/test=histogram"
+
+[[fault]]
+patch = "tests/cases/faults/skews_stuck1_lane0.patch"
+fails = "bench:run/test=histogram"
+
+[[fault]]
+patch = "tests/cases/faults/skews_stuck1_lane1.patch"
+fails = "bench:run/test=histogram"
+
+[[fault]]
+patch = "tests/cases/faults/skews_stuck1_lane2.patch"
+fails = "bench:run/test=histogram"
+
+[[fault]]
+patch = "tests/cases/faults/skews_stuck1_lane3.patch"
+fails = "bench:run/test=histogram"

@@ -512,9 +512,9 @@ for us to close or for the chip team to settle or accept as it stands.
   test program to the input timing given under Scan. No ATPG was run and no
   capture was simulated.
 * One control mutant of the top (96, mutants-2) and one of the lane (109,
-  signoff-lane-10) survive the bench, for the reasons in mutants-1. The
-  histogram run's offset check can be blind in some lanes, since it writes
-  offset 49 back to 0 while they are held (mutants-2).
+  signoff-lane-10) survive the bench, for the reasons in mutants-1. A
+  stuck write enable of offset 49 or of the skews, planted in each lane, is
+  caught by the histogram run (faults-1).
 * The adapt run's skew check passes seeds 1 to 40, but the spread of its
   fitted slope (86.5% mean and 10.7 standard deviation against a bar of 50%)
   leaves about one failing draw in 1,500. Its gain check bottoms out at 0.78

@@ -205,10 +205,11 @@ views: rxdsp_lane.views
 
 # Sign-off: every level rebuilt to GDS, one whole sign-off run at a time (lane first), the
 # project's own checks, then the release runs. Every step runs, and any miss fails the target.
+# RECORD=1 renews runs/signoff.csv from the whole runs, for a release whose figures moved.
 signoff: gds layout_picture
 	@status=0; \
-	signoff run signoff/rxdsp_lane.toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/rxdsp.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/rxdsp_lane.toml $(if $(RECORD),--record) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/rxdsp.toml $(if $(RECORD),--record) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) -k signoff-scripts || status=1; \
 	signoff run signoff/rxdsp_lane.toml --release --out $(BUILD)/signoff/rxdsp_lane.release -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/rxdsp.toml --release --out $(BUILD)/signoff/rxdsp.release -j $(SIGNOFF_CORES) || status=1; \

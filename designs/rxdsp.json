@@ -108,6 +108,9 @@
       "tests/cases/top/datapath_coef.hex",
       "tests/cases/top/datapath_samples.hex",
       "tests/cases/top/datapath_pe.hex",
+      "tests/cases/top/threshold_coef.hex",
+      "tests/cases/top/threshold_samples.hex",
+      "tests/cases/top/threshold_pe.hex",
       "tests/cases/top/model_script.hex",
       "tests/cases/top/model_lms.hex"
     ],

@@ -77,7 +77,10 @@
     "data": [
       "tests/cases/top/datapath_coef.hex",
       "tests/cases/top/datapath_samples.hex",
-      "tests/cases/top/datapath_pe.hex"
+      "tests/cases/top/datapath_pe.hex",
+      "tests/cases/top/threshold_coef.hex",
+      "tests/cases/top/threshold_samples.hex",
+      "tests/cases/top/threshold_pe.hex"
     ],
     "seconds": 40,
     "instance": "dut.u_lane0",

@@ -2223,6 +2223,134 @@ module rxdsp_tb;
     // the reloads give lane 0 the same set
     cycles(60);
     check_vectors();
+    check_thresholds();
+  endtask
+
+
+  // Slicer thresholds on their bounds in lane 0. With offsets and unit taps
+  // that make z equal to 4 s - off, each setting of h and L puts samples on
+  // every threshold and one above it, after a sample with the threshold's
+  // previous symbol, and pe is compared with the model's. A reload then
+  // writes L four lane cycles before index 255, with one constant word at
+  // the pins, and pe around the first trim must show the new thresholds
+  // from the edge after L is applied.
+  localparam int THRESHOLD_SETTINGS = 6;
+  localparam int THRESHOLD_WORDS = 5;
+  localparam int THRESHOLD_BASE = 52;
+  localparam int THRESHOLD_UPDATES = THRESHOLD_BASE + 2 * THRESHOLD_SETTINGS + 2;
+  localparam int RELOAD_BEFORE = 24;
+  localparam int RELOAD_AFTER = 8;
+  localparam int RELOAD_PACE = 4;
+  localparam int THRESHOLD_CHECKS = THRESHOLD_SETTINGS * THRESHOLD_WORDS + RELOAD_BEFORE + RELOAD_AFTER;
+
+  logic [15:0] threshold_coef[THRESHOLD_UPDATES];
+  logic [151:0] threshold_samples[THRESHOLD_SETTINGS * THRESHOLD_WORDS + 1];
+  logic [8:0] threshold_pe[THRESHOLD_CHECKS];
+  bit reload_recording;
+  logic [7:0] reload_pe[$];
+  logic reload_trim[$];
+
+  always @(posedge lane_clk[0]) begin
+    if (reload_recording) begin
+      #(DRIVE_PS);
+      reload_pe.push_back(pe[0]);
+      reload_trim.push_back(trim_valid[0]);
+    end
+  end
+
+  task automatic threshold_words(int setting);
+    logic [8:0] expected;
+    int index;
+    for (int w = 0; w < THRESHOLD_WORDS + PE_LATENCY; w++) begin
+      @(posedge lane_clk[0]);
+      #(DRIVE_PS);
+      if (w >= PE_LATENCY) begin
+        index = setting * THRESHOLD_WORDS + w - PE_LATENCY;
+        expected = threshold_pe[index];
+        if (expected[8] && pe[0] !== expected[7:0])
+          fail($sformatf("lane 0 threshold setting %0d word %0d: pe %0d, model %0d", setting, w - PE_LATENCY,
+                         $signed(pe[0]), $signed(expected[7:0])));
+      end
+      if (w < THRESHOLD_WORDS) begin
+        vector_sample[0] = threshold_samples[setting * THRESHOLD_WORDS + w][149:0];
+        vector_odd[0] = 1'b0;
+        vector_on[0] = 1'b1;
+      end else begin
+        vector_on[0] = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic check_thresholds();
+    int first;
+    int mark;
+    int checked;
+    logic [8:0] expected;
+    $readmemh("tests/cases/top/threshold_coef.hex", threshold_coef);
+    $readmemh("tests/cases/top/threshold_samples.hex", threshold_samples);
+    $readmemh("tests/cases/top/threshold_pe.hex", threshold_pe);
+    if ($isunknown(threshold_coef[THRESHOLD_UPDATES - 1]) ||
+        $isunknown(threshold_samples[THRESHOLD_SETTINGS * THRESHOLD_WORDS]) ||
+        $isunknown(threshold_pe[THRESHOLD_CHECKS - 1])) begin
+      fail("threshold vectors missing or short");
+      return;
+    end
+
+    // offsets, skews and taps, then each setting of h and L
+    for (int u = 0; u < THRESHOLD_BASE; u++)
+      coef_write(0, int'(threshold_coef[u][15:8]), int'($signed(threshold_coef[u][7:0])));
+    for (int s = 0; s < THRESHOLD_SETTINGS; s++) begin
+      for (int u = THRESHOLD_BASE + 2 * s; u < THRESHOLD_BASE + 2 * s + 2; u++)
+        coef_write(0, int'(threshold_coef[u][15:8]), int'($signed(threshold_coef[u][7:0])));
+      cycles(20);
+      threshold_words(s);
+    end
+
+    // reload under a constant word
+    for (int u = THRESHOLD_UPDATES - 2; u < THRESHOLD_UPDATES; u++)
+      coef_write(0, int'(threshold_coef[u][15:8]), int'($signed(threshold_coef[u][7:0])));
+    vector_sample[0] = threshold_samples[THRESHOLD_SETTINGS * THRESHOLD_WORDS][149:0];
+    vector_odd[0] = 1'b0;
+    vector_on[0] = 1'b1;
+    cycles(20);
+    reload_pe.delete();
+    reload_trim.delete();
+    mark = trim_count[0];
+    reload_recording = 1'b1;
+    lane_reset_pulse(0, minimum_reset_ps());
+    wait_trims(0, mark + 3, 3000);
+    cycles(RELOAD_AFTER + 2);
+    reload_recording = 1'b0;
+    wait_trims(0, mark + 50, 3000);
+    vector_on[0] = 1'b0;
+
+    // The window is placed by the first trim. It holds only where the lane
+    // reads the reload's words every RELOAD_PACE cycles, which the trims show.
+    first = -1;
+    for (int e = 0; e < reload_trim.size() && first < 0; e++)
+      if (reload_trim[e] === 1'b1)
+        first = e;
+    if (first < RELOAD_BEFORE || first + 2 * RELOAD_PACE >= reload_trim.size()) begin
+      fail("reload: first trim not recorded, the late level check cannot judge");
+      return;
+    end
+    for (int e = first; e <= first + 2 * RELOAD_PACE; e++)
+      if (reload_trim[e] !== ((e - first) % RELOAD_PACE == 0)) begin
+        fail($sformatf("reload: trims not %0d lane cycles apart, the late level check cannot judge", RELOAD_PACE));
+        return;
+      end
+    checked = 0;
+    for (int r = 0; r < RELOAD_BEFORE + RELOAD_AFTER; r++) begin
+      expected = threshold_pe[THRESHOLD_SETTINGS * THRESHOLD_WORDS + r];
+      if (first - RELOAD_BEFORE + r < reload_pe.size()) begin
+        checked++;
+        if (reload_pe[first - RELOAD_BEFORE + r] !== expected[7:0])
+          fail($sformatf("reload: pe %0d at edge %0d from the first trim, model %0d", $signed(reload_pe[first - RELOAD_BEFORE + r]),
+                         r - RELOAD_BEFORE, $signed(expected[7:0])));
+      end
+    end
+    if (checked != RELOAD_BEFORE + RELOAD_AFTER)
+      fail($sformatf("reload: %0d of %0d edges recorded", checked, RELOAD_BEFORE + RELOAD_AFTER));
   endtask
 
 

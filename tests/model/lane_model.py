@@ -80,13 +80,29 @@ class Coefficients:
                  for l in range(3)] for p in range(4)]
 
 
-def run(rows, taps=3):
+def bound_register(threshold, fault=None, p=0, l=0):
+    """Slicer compare as the lane keeps it: a 10-bit bound above the
+    threshold and a flag where no sample reaches it. A fault (p, l, bit,
+    value) holds one bit of one bound, as a test must see it."""
+    above = threshold + 1
+    unreachable = above > 511
+    bound = sat(above, 10) & 0x3FF
+    if fault is not None and fault[:2] == (p, l):
+        bound = (bound | (1 << fault[2])) if fault[3] else (bound & ~(1 << fault[2]))
+    return unreachable, wrap(bound, 10)
+
+
+def run(rows, taps=3, bound_fault=None, level_late=False):
     """Expected lane outputs after every edge.
 
     rows[e] holds the inputs driven during cycle e: rst, coef_rst, odd,
     samples (25 signed values), update (None or a 16-bit word). The rising
     edge e+1 samples them. The result lists, per edge e >= 1, the outputs
     after that edge; index 0 is None.
+
+    bound_fault (p, l, bit, value) and level_late, which lets the thresholds
+    follow a level update one edge late, give the outputs of a faulty lane,
+    so that a generator can see that its vectors catch the fault.
     """
     cycles = len(rows)
 
@@ -126,6 +142,12 @@ def run(rows, taps=3):
 
     def at(edge):
         return coefficients[min(max(edge, 0), cycles)]
+
+    def level_written(edge):
+        if not 1 <= edge <= cycles:
+            return False
+        row = rows[edge - 1]
+        return not row['rst'] and row['update'] is not None and row['update'] >> 8 == INDEX_LEVEL
 
     def reset_at(edge):
         # rst as sampled by the given edge
@@ -175,14 +197,18 @@ def run(rows, taps=3):
     maps = []
     for t in range(cycles):
         c = at(t + STAGE_TAPS - 1)
-        thresholds = at(t + STAGE_SLICE - 2).thresholds()
+        threshold_edge = t + STAGE_SLICE - 2
+        if level_late and level_written(threshold_edge):
+            threshold_edge -= 1
+        thresholds = at(threshold_edge).thresholds()
+        bounds = [[bound_register(thresholds[p][l], bound_fault, p, l) for l in range(3)] for p in range(4)]
         word_z = []
         word_maps = []
         for k in range(SAMPLES):
             total = sum(c.tap[j] * y_window(t, k + 1 - j) for j in range(taps))
             zk = sat(total >> 6, 10)
             word_z.append(zk)
-            word_maps.append([sum(1 for l in range(3) if zk > thresholds[p][l])
+            word_maps.append([sum(1 for l in range(3) if not bounds[p][l][0] and zk >= bounds[p][l][1])
                               for p in range(4)])
         z.append(word_z)
         maps.append(word_maps)

@@ -513,4 +513,29 @@ module rxdsp_lane_buffers_tb;
     $fatal(1, "buffer test timed out");
   end
 
+  // coefficient buffer starts
+  // Each side may start only after it has seen the other side's hold low
+  // through its two-flop synchronizer. Values are taken just after each edge,
+  // and a start needs a low hold in one of the three edges before it.
+  logic [2:0] lane_hold_at_core = '1;
+  logic [2:0] core_hold_at_lane = '1;
+  logic       core_run_before = 1'b0;
+  logic       lane_run_before = 1'b0;
+
+  always @(posedge core_clk) begin
+    #1;
+    if (checking && u_coef_fifo.u_reset.write_run_q === 1'b1 && core_run_before !== 1'b1)
+      check(lane_hold_at_core != 3'b111, "coefficient buffer's core side started while its lane side held");
+    core_run_before = u_coef_fifo.u_reset.write_run_q;
+    lane_hold_at_core = {lane_hold_at_core[1:0], u_coef_fifo.u_reset.read_hold_q !== 1'b0};
+  end
+
+  always @(posedge lane_clk) begin
+    #1;
+    if (checking && u_coef_fifo.u_reset.read_run_q === 1'b1 && lane_run_before !== 1'b1)
+      check(core_hold_at_lane != 3'b111, "coefficient buffer's lane side started while its core side held");
+    lane_run_before = u_coef_fifo.u_reset.read_run_q;
+    core_hold_at_lane = {core_hold_at_lane[1:0], u_coef_fifo.u_reset.write_hold_q !== 1'b0};
+  end
+
 endmodule

@@ -298,6 +298,9 @@ the check named must pass on the rebuilt lane before the finding is closed.
        96.7% and 90%; survivors 26 (a ``bound`` bit stuck at 1), 100
        (``level_write`` inverted in ``threshold_load``) and 106
        (``write_enable`` stuck at 1 in a word gate's enable) stay listed.
+       Result (mutants-3): the datapath run now catches 26 and 100, and
+       106 stays a survivor that only the unit bench's word gate check
+       catches, since no port within the interface shows it.
    * - G6
      - The plan bounded the mean arrival from one side and at SS only. Port
        registers ahead of the mean lose margin to a late gated set, delay

@@ -511,10 +511,11 @@ for us to close or for the chip team to settle or accept as it stands.
 * Scan capture is timed by our own check only (capture-1), and it holds the
   test program to the input timing given under Scan. No ATPG was run and no
   capture was simulated.
-* One control mutant of the top (96, mutants-2) and one of the lane (109,
-  signoff-lane-10) survive the bench, for the reasons in mutants-1. The
-  histogram run's offset check can be blind in some lanes, since it writes
-  offset 49 back to 0 while they are held (mutants-2).
+* One control mutant of the top (96) and one of the lane (106) survive the
+  bench, for the reasons in mutants-3, and the lane's unit bench catches
+  copies of both. The histogram run's offset check can be blind in some
+  lanes, since it writes offset 49 back to 0 while they are held
+  (mutants-2).
 * The adapt run's skew check passes seeds 1 to 40, but the spread of its
   fitted slope (86.5% mean and 10.7 standard deviation against a bar of 50%)
   leaves about one failing draw in 1,500. Its gain check bottoms out at 0.78

@@ -192,8 +192,14 @@ load that other work put on the machine more than the bench, so they show
 only that the 3% more simulated time in one run is not seen. Both levels
 are still over the 40 s that the sign-off allows the runs together.
 
-Not run: a whole sign-off run, the gate-level runs of the bench and ``make
-lane-tests`` as a whole (the buffer bench ran by itself on the seeds above).
-The threshold check judges lane 0 only, where the lane's mutant check puts
+``make lane-tests`` passes all ten unit runs with the new start check, and
+``make case-lane-tests`` still fails its bad input. The datapath run fails
+on vectors written with ``make_thresholds.py --corrupt 1``, which flips one
+bit of the pe expected for setting 0, word 1 (in the four-state simulator)::
+
+    ERROR 54591644 ps: lane 0 threshold setting 0 word 1: pe 26, model 27
+
+Not run: a whole sign-off run and the gate-level runs of the bench. The
+threshold check judges lane 0 only, where the lane's mutant check puts
 its mutants, and the reload check judges one level step at one reload. No
 proof of mutant 106 or 96 was found, so both stay survivors.

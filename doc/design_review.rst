@@ -299,7 +299,10 @@ the check named must pass on the rebuilt lane before the finding is closed.
        (``level_write`` inverted in ``threshold_load``) and 106
        (``write_enable`` stuck at 1 in a word gate's enable) stay listed.
        Result (faults-1): the eight hand copies are fault entries of the
-       lane's sign-off, and ``make lane-tests`` fails each.
+       lane's sign-off, and ``make lane-tests`` fails each. Result
+       (mutants-3): the datapath run now catches 26 and 100, and 106 stays
+       a survivor that only the unit bench's word gate check catches, since
+       no port within the interface shows it.
    * - G6
      - The plan bounded the mean arrival from one side and at SS only. Port
        registers ahead of the mean lose margin to a late gated set, delay

@@ -41,3 +41,5 @@ grid-1,rxdsp,route,0.0449,0.0000,0.0061,0,0,48775
 insertion-1,rxdsp,flat,0.0209,0.0000,0.0302,,,
 faults-1,rxdsp_lane,faults,,,,,,
 faults-1,rxdsp,faults,,,,,,
+mutants-3,rxdsp_lane,mutants,,,,,,
+mutants-3,rxdsp,mutants,,,,,,

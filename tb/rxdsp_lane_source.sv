@@ -6,6 +6,7 @@ module rxdsp_lane_source
   input  int          period_ps,
   input  int          skew_ps,
   input  int          start_ps,
+  input  bit          late_fall,
   input  int          wander_target_ps,
   input  int          wander_rate_ps,
   output logic        lane_clk,
@@ -31,10 +32,7 @@ module rxdsp_lane_source
 
   // symbols -2 to 25 of the word that starts at first
   function automatic logic [55:0] word_window(longint first);
-    logic [55:0] window;
-    for (int j = 0; j < 28; j++)
-      window[2*j +: 2] = tx_symbol(lane, first + j - 2);
-    return window;
+    return 56'(tx_symbols(lane, first - 2, 28));
   endfunction
 
   initial begin
@@ -69,7 +67,8 @@ module rxdsp_lane_source
       wander_ps += step_ps;
       this_period_ps = period_ps - step_ps;
 
-      wait_until_ps(next_edge_ps + this_period_ps / 2);
+      // an odd period leaves the longer half high with late_fall, low without
+      wait_until_ps(next_edge_ps + (late_fall ? this_period_ps - this_period_ps / 2 : this_period_ps / 2));
       lane_clk = 1'b0;
       symbols = word_window(base_symbol + SAMPLES * (edge_count + 1));
       odd = ~odd;

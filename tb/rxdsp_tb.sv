@@ -146,6 +146,7 @@ module rxdsp_tb;
       .period_ps        (period_ps),
       .skew_ps          (skew_ps[n]),
       .start_ps         (start_ps[n]),
+      .late_fall        (n >= 2),
       .wander_target_ps (wander_target_ps[n]),
       .wander_rate_ps   (wander_rate_ps[n]),
       .lane_clk         (lane_clk[n]),
@@ -267,14 +268,13 @@ module rxdsp_tb;
       responses.push_back(cfg_out_data);
   end
 
-  initial begin
+  // Ready changes just after the edge that takes it, as a flop would drive it. A
+  // delay here would cost the simulator an evaluation in every core cycle.
+  initial
     cfg_out_ready = 1'b1;
-    forever begin
-      @(posedge core_clk);
-      #(DRIVE_PS);
-      cfg_out_ready = ($urandom_range(99) < out_ready_percent);
-    end
-  end
+
+  always @(posedge core_clk)
+    cfg_out_ready <= ($urandom_range(99) < out_ready_percent);
 
   // Trims and phase error per lane
   int trim_count[LANES];
@@ -2420,11 +2420,18 @@ module rxdsp_tb;
     cfg_in_valid = 1'b0;
     cfg_in_data = '0;
     amplitude = 8;
-    launch_delay_max_ps = 380;
+    // The lane takes the sample bus on its falling edge, so any settling time up to the
+    // 380 ps input delay gives the same RTL result; the bus changes at the rising edge.
+    launch_delay_max_ps = 0;
     clear_impairments();
     for (int n = 0; n < LANES; n++) begin
       skew_ps[n] = 0;
       start_ps[n] = $urandom_range(period_ps - 1);
+      // Lanes 2 and 3 run in antiphase to lanes 0 and 1 while they do not wander, so
+      // the simulator meets four lane edge times in a cycle, not eight. Each lane
+      // keeps a phase of its own to the core clock.
+      if (n >= 2)
+        start_ps[n] = start_ps[n - 2] + period_ps / 2;
       wander_target_ps[n] = 0;
       wander_rate_ps[n] = 1;
       vector_on[n] = 1'b0;

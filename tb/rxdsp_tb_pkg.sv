@@ -55,22 +55,38 @@ package rxdsp_tb_pkg;
     return hash[33:32];
   endfunction
 
-  // Marker k starts at symbol k * marker_period in every lane.
-  function automatic logic [1:0] tx_symbol(int lane, longint index);
-    longint position;
+  // Marker k starts at symbol k * marker_period in every lane. Position is the
+  // index modulo marker_period.
+  function automatic logic [1:0] symbol_at(int lane, longint index, longint position);
     if (pattern_mode == 1)
       return (index == probe_symbol[lane]) ? 2'd0 : 2'd3;
-    position = floor_mod(index, marker_period);
     if (position < SAMPLES && index - position != missing_marker[lane])
       return marker_value[2*position +: 2];
     return data_symbol(lane, index);
   endfunction
 
+  function automatic logic [1:0] tx_symbol(int lane, longint index);
+    return symbol_at(lane, index, floor_mod(index, marker_period));
+  endfunction
+
+  // count symbols from first on, two bits each; the position steps on without a
+  // division per symbol, since the bench forms several words in every cycle
+  function automatic logic [63:0] tx_symbols(int lane, longint first, int count);
+    logic [63:0] symbols;
+    longint position;
+    symbols = '0;
+    position = floor_mod(first, marker_period);
+    for (int k = 0; k < count; k++) begin
+      symbols[2*k +: 2] = symbol_at(lane, first + k, position);
+      position++;
+      if (position == marker_period)
+        position = 0;
+    end
+    return symbols;
+  endfunction
+
   function automatic logic [49:0] tx_word(int lane, longint first);
-    logic [49:0] word;
-    for (int k = 0; k < SAMPLES; k++)
-      word[2*k +: 2] = tx_symbol(lane, first + k);
-    return word;
+    return 50'(tx_symbols(lane, first, SAMPLES));
   endfunction
 
 endpackage

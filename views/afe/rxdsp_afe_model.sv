@@ -44,8 +44,9 @@ module rxdsp_afe_model (
   logic [149:0] next_sample;
   logic next_odd;
   int n;
-  int delay_ps;
   real value;
+  real waveform[27];
+  event launch;
 
   initial begin
     sample = '0;
@@ -58,19 +59,33 @@ module rxdsp_afe_model (
     if (trim_valid === 1'b1 && trim_index < 6'd50)
       trim[trim_index] = int'($signed(trim_value));
 
+    // received waveform at symbols -1 to 25 of the word
+    for (int j = 0; j < 27; j++)
+      waveform[j] = received(j - 1);
+
     // first-order sampling skew on the received waveform
     for (int i = 0; i < 25; i++) begin
       n = i + (odd ? 25 : 0);
-      value = received(i) + real'(skew[n]) / 1024.0 * (received(i + 1) - received(i - 1)) / 2.0;
+      value = waveform[i + 1] + real'(skew[n]) / 1024.0 * (waveform[i + 2] - waveform[i]) / 2.0;
       value = value * real'(amplitude) * (1.0 + real'(gain[n] + trim[n]) / 256.0);
       value = value + real'(offset[n]) / 64.0;
       next_sample[6*i +: 6] = quantize(value);
     end
     next_odd = odd;
 
-    // bus settles 0 to launch_delay_max_ps after the edge
-    delay_ps = (launch_delay_max_ps > 0) ? int'($urandom_range(launch_delay_max_ps)) : 0;
-    #(delay_ps);
+    if (launch_delay_max_ps > 0) begin
+      -> launch;
+    end else begin
+      sample = next_sample;
+      sample_odd = next_odd;
+    end
+  end
+
+  // Bus settles 0 to launch_delay_max_ps after the edge. With no delay the bus
+  // changes at the edge itself, which saves the simulator an evaluation per lane
+  // cycle; the lane takes the bus on the falling edge either way.
+  always @(launch) begin
+    #($urandom_range(launch_delay_max_ps));
     sample = next_sample;
     sample_odd = next_odd;
   end

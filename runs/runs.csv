@@ -38,3 +38,5 @@ release-1-0-1,rxdsp,signoff,0.0448,0.0000,0.0074,0,0,48511
 release-1-1,rxdsp_lane,signoff,0.0218,0.0000,0.0120,0,0,6376
 release-1-1,rxdsp,signoff,0.0424,0.0000,0.0067,0,0,45948
 grid-1,rxdsp,route,0.0449,0.0000,0.0061,0,0,48775
+bench-time-1,rxdsp_lane,bench,,,,,,
+bench-time-1,rxdsp,bench,,,,,,

@@ -81,43 +81,53 @@ Results
 
 Run side by side, four at a time as the sign-off starts them, the twelve
 top runs took 64.5 s before and 39.7 s after, at a load average of 12 to 15.
+The sign-off's figures follow. Each level was run twice after the fix: with
+coverage while the load average was 11 to 17, and for the bench alone while
+it was 5 to 12. The runs before were made at a load average of 0.4 to 7, so
+the comparison does not favour the fix.
 
 =============  =============  =============  =============  =============
 Run            lane before    lane after     top before     top after
 =============  =============  =============  =============  =============
-workload       5.98           4.64           5.37           3.82
-config         1.17           0.70           1.24           0.82
-lane_reset     4.85           2.61           5.46           2.47
-core_reset     2.00           0.97           1.68           0.89
-reset_sweep    8.05           4.69           8.07           8.48
-wander         2.11           1.80           2.08           2.19
-adapt          6.07           5.52           8.37           6.22
-histogram      7.65           5.87           9.07           6.58
-save_restore   1.54           1.01           1.28           0.96
-marker         1.27           1.05           1.82           1.11
-datapath       6.59           6.24           8.55           5.21
-model          (top only)                    9.36           7.17
-**sum**        **47.3**       **35.1**       **62.0**       **45.8**
+workload       5.98           3.80           5.37           4.23
+config         1.17           0.55           1.24           0.41
+lane_reset     4.85           2.78           5.46           2.45
+core_reset     2.00           0.78           1.68           1.07
+reset_sweep    8.05           4.05           8.07           4.37
+wander         2.11           1.58           2.08           2.08
+adapt          6.07           3.67           8.37           3.54
+histogram      7.65           5.54           9.07           4.75
+save_restore   1.54           0.61           1.28           0.62
+marker         1.27           0.81           1.82           0.63
+datapath       6.59           4.04           8.55           3.53
+model          (top only)                    9.36           3.79
+**sum**        **47.3**       **28.2**       **62.0**       **31.4**
 =============  =============  =============  =============  =============
 
-Times are in seconds, as the sign-off reports them. The top's reset_sweep
-run took 4.9 s alone in the side-by-side run, so single runs move by a few
-seconds with the load.
+Times are in seconds, as the sign-off reports them; the columns after are
+the bench-only runs. The wander and lane_reset runs now simulate 20 and
+38 us in place of 14 and 34 us, because with the new phases alignment is
+found at other times.
 
-=======  ==========  =========  ===============================
-Level    before (s)  after (s)  coverage after (lines, branches)
-=======  ==========  =========  ===============================
-lane     47.3        35.1       100% (301/301), 100% (79/79)
-top      62.0        45.8       99.52% (1038/1043), 99.54% (430/432)
-=======  ==========  =========  ===============================
+=======  ==========  ======================  ====================  ===============================
+Level    before (s)  after, with coverage    after, bench alone    coverage after (lines, branches)
+=======  ==========  ======================  ====================  ===============================
+lane     47.3        35.1 (load 12 to 17)    28.2 (load 5 to 6)    100% (301/301), 100% (79/79)
+top      62.0        45.8 (load 11 to 15)    31.4 (load 6 to 12)   99.52% (1038/1043), 99.54% (430/432)
+=======  ==========  ======================  ====================  ===============================
+
+The coverage figures are the same as in release-1-1. ``make lane-tests`` (ten
+unit runs) and ``make xcheck`` (both variants) pass; neither reads the files
+that changed.
 
 What is still open
 ------------------
 
-The lane is under 40 s, but not under the 34 s that we aimed for, and the
-top is still over 40 s. What remains is mostly the RTL's own cost in the
-simulator: the 186 gated clocks in the trigger list and the latches of all
-four lanes evaluated at every clock edge. The testbench's remaining share is
+Both levels came under the 34 s that we aimed for on a moderately loaded
+machine, but on a busy one the top took 45.8 s and the lane 35.1 s, so the
+margin depends on the load that CI meets. What remains is mostly the RTL's
+own cost in the simulator: the 186 gated clocks in the trigger list and the
+latches of all four lanes evaluated at every clock edge. The testbench's remaining share is
 spread over many small items (the AFE's array ports copied in each
 evaluation, 23 waits on a lane clock chosen by a variable, each a trigger of
 its own, and the scheduler of timed processes), worth perhaps 5% together.
@@ -126,5 +136,7 @@ new layout of both levels, or shorter sweeps in the reset, histogram and
 datapath runs, whose lengths their checks set now.
 
 The gate-level runs and the mutant check were not run with the new bench,
-so whether the same mutants are caught is not known. The times were taken on
-a shared machine under load, and no run was made on a quiet one.
+so whether the same mutants are caught is not known. The AFE model's delayed
+launch (``launch_delay_max_ps`` above 0) now goes through a named event and
+was not run, since the bench no longer uses it. The times were taken on a
+shared machine under load, and no run was made on a quiet one.

@@ -137,6 +137,8 @@ datapath runs, whose lengths their checks set now.
 
 The gate-level runs and the mutant check were not run with the new bench,
 so whether the same mutants are caught is not known. The AFE model's delayed
-launch (``launch_delay_max_ps`` above 0) now goes through a named event and
-was not run, since the bench no longer uses it. The times were taken on a
-shared machine under load, and no run was made on a quiet one.
+launch (``launch_delay_max_ps`` above 0) now goes through a named event, which
+the bench no longer uses. A copy of the bench with 380 ps there, kept outside
+the repository, passed all twelve top runs with the same workload figures.
+The times were taken on a shared machine under load, and no run was made on a
+quiet one.

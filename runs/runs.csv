@@ -43,3 +43,5 @@ faults-1,rxdsp_lane,faults,,,,,,
 faults-1,rxdsp,faults,,,,,,
 mutants-3,rxdsp_lane,mutants,,,,,,
 mutants-3,rxdsp,mutants,,,,,,
+bench-time-1,rxdsp_lane,bench,,,,,,
+bench-time-1,rxdsp,bench,,,,,,

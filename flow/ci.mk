@@ -37,8 +37,10 @@ ci-function: ci-function-top ci-function-lane ci-mutants-top ci-mutants-lane lan
 ci-function-top:
 	signoff run signoff/rxdsp.toml --only lock,design,bench,coverage --out $(CI_SIGNOFF)/ci.rxdsp.function -j $(CI_BENCH_CORES)
 
+# The lane's faults take half a minute (the unit benches); the top's rebuild the bench for each
+# of 13 entries, about 45 minutes, and are left to sign-off.
 ci-function-lane:
-	signoff run signoff/rxdsp_lane.toml --only lock,design,bench,coverage --out $(CI_SIGNOFF)/ci.rxdsp_lane.function -j $(CI_BENCH_CORES)
+	signoff run signoff/rxdsp_lane.toml --only lock,design,bench,coverage,faults --out $(CI_SIGNOFF)/ci.rxdsp_lane.function -j $(CI_BENCH_CORES)
 
 ci-mutants-top:
 	signoff run signoff/rxdsp.toml --only mutants --out $(CI_SIGNOFF)/ci.rxdsp.mutants -j $(CI_TOP_MUTANT_CORES)

@@ -186,8 +186,9 @@ mux and so count in the functional ``core_clk`` insertion. In the functional
 mode the two clocks are asynchronous, and every crossing between them is
 bounded with ``-ignore_clock_latency``. If the chain stands in the mux's
 ``scan_clk`` input instead, shift mode keeps its balance and the functional
-core tree loses the chain. The change below is not applied, because it
-changes ``flow/cts.tcl`` and so needs a rebuild of both levels::
+core tree loses the chain. The change below was run through a layout of
+both levels (see Layout trial) but is not in the release, which keeps the
+1.1 layouts::
 
     --- a/flow/cts.tcl
     +++ b/flow/cts.tcl
@@ -272,12 +273,74 @@ little. At the flow's estimate the fifth buffer left the core tree 6.8 ps
 past the lane tree, where four would have left it about 17 ps short, so the
 loop already took the nearest count.
 
+Layout trial
+------------
+
+The change was then laid out in a clone of ``7304e6c`` with the 1.1 build
+folder copied in, so synthesis, floorplan, scan and placement were reused
+and both levels were redone from the clock tree at eight threads. Three
+runs were made. The flow's ECO report gave:
+
+=====================================  ===============  ===============
+Run                                    lane setup/hold  top setup/hold
+=====================================  ===============  ===============
+release 1.1                            +20.9 / +13.1    +42.3 / +11.9
+A: the move alone                      +12.2 / +13.0    +7.8 / +11.7
+B: A, top ``setup_margin`` 20          same as A        +25.0 / +10.8
+C: B, lane ``setup_margin`` 15         +28.1 / +13.0    +36.0 / +7.7
+=====================================  ===============  ===============
+
+Run A lost 9 ps in the lane on an unrelated FFE path and 34 ps at the top
+on the functional bound of a static scan output, both from the changed
+placement and repair around the new trees::
+
+    0.00    0.00 ^ u_lane1/lane_clk (rxdsp_lane)
+  601.01  601.01 v u_lane1/scan_out[2] (rxdsp_lane)
+   23.31  624.32 v rebuffer3190/Y (BUFx6f_ASAP7_75t_SL)
+   26.10  650.42 v rebuffer6518/Y (BUFx12f_ASAP7_75t_SL)
+   36.51  686.93 v output5234/Y (BUFx6f_ASAP7_75t_SL)
+           7.82   slack (MET)   scan_out[18], max_delay 700
+
+Repair margins of 20 ps at the top and 15 ps in the lane won that back.
+On run C, sign-off's slack, clocks and electrical checks
+(``--only slack,electrical,clocks``) and ``make check-clocks`` gave:
+
+=================================================  ===========  =========
+Figure (SS unless named)                           release 1.1  run C
+=================================================  ===========  =========
+flat ``core_clk`` insertion (check-clocks)         546.2 ps     385.6 ps
+flat ``core_clk`` skew                             38.7 ps      27.7 ps
+SRAM clock pins, latest                            627.5 ps     445.7 ps
+lane trees, flat insertion                         304.9 ps     305.1 ps
+lane ``core_clk`` mean arrival (sign-off)          264.9 ps     156.1 ps
+top ``core_clk`` mean arrival (sign-off)           487.6 ps     345.6 ps
+lane setup / hold (sign-off)                       +21.8 / +12.0  +33.2 / +12.8
+top setup / hold (sign-off)                        +42.4 / +6.7   +36.1 / +10.0
+top electrical                                     pass         fail
+=================================================  ===========  =========
+
+The flat insertion fell by 160.6 ps, more than the 119.6 ps estimated,
+because the top's own tree followed the lane view down (the tree builder
+reported 9 levels at its deepest, against 15). The lane and the top passed the slack and clocks checks, but
+the top failed the electrical check on 39 scan enable pins in one lane's
+alignment history::
+
+    fail slew/func/SS: 39 pins over; worst
+      u_align.g_lane[1].u_lane.history[24]$_DFF_P_/SE 0.33 ns (at most 0.32)
+
+So the fix gains what was estimated and more, but it is not cheap here. It
+needs repair margins that 1.1 did not have, a slew repair of the top's
+scan enable tree that the flow does not yet make, and then a full
+sign-off of two new layouts, which this release had no time for. Release
+1.1.1 keeps the 1.1 layouts, and the change with the two margins is left
+for the next release that rebuilds the layouts.
+
 Not checked
 -----------
 
-The candidate was not run through a layout, so shift-mode hold after
-repair, the top's rebalanced tree, the Gray bus check and sign-off's clocks
-check on a rebuilt lane are unknown. SS and FF were loaded, TT was not. We
+The trial ran only the slack, electrical and clocks checks of sign-off, so
+its drop, power, routing, DRC, LVS, equivalence, crossings and Gray bus
+checks are unknown. In the analysis above SS and FF were loaded, TT was not. We
 did not find why the top's trunk gained a level (the builder's level choice
 was not traced) or why the ``u_hist`` branch is 30 ps late.
 The mean and latest arrivals here are late arrivals, while

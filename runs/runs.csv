@@ -45,3 +45,5 @@ mutants-3,rxdsp_lane,mutants,,,,,,
 mutants-3,rxdsp,mutants,,,,,,
 bench-time-1,rxdsp_lane,bench,,,,,,
 bench-time-1,rxdsp,bench,,,,,,
+insertion-1,rxdsp_lane,trial-signoff,0.0332,0.0000,0.0128,,,
+insertion-1,rxdsp,trial-signoff,0.0361,0.0000,0.0100,,,

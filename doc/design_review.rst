@@ -233,15 +233,18 @@ the check named must pass on the rebuilt lane before the finding is closed.
        ungated tree 60 ps later would pass that and leave ``pe`` and the
        trims at -17 to +3 ps of their +43.2 ps setup margin.
      - serious
-     - Fixed. The ungated tree keeps its arrival at the port registers and
-       the gated branches are fitted around it. The plan lists the
-       acceptance after the tree: sample and ``pe`` and trim slack at SS and
-       FF, the port registers' offset from the mean, 350 ps and 80 ps.
+     - Open. The plan requires the ungated tree to keep its arrival at the
+       port registers and lists the acceptance after the tree: sample and
+       ``pe`` and trim slack at SS and FF, the port registers' offset from
+       the mean, 350 ps and 80 ps. The acceptance passes, but the rule was
+       not kept (insertion-1): the gated tree has one level more, and the
+       port registers see the clock 38.4 ps later at SS than in 1.0.1.
      - after layout: ``make flat-timing``, ``make check-clocks``,
        ``make lane-budgets`` and sign-off's clocks check, at SS and FF
        Result (release-1-1): flat ``pe`` and trims +52.6 ps at SS, sample
        window +184.8 ps setup and +129.3 ps hold, every budget and
-       sign-off's clocks check pass at SS and FF.
+       sign-off's clocks check pass at SS and FF. Flat ``pe`` lost
+       24.4 ps of its 1.0.1 margin (+77.0 ps) to the later clock.
    * - G2
      - Balancing across a gate depends on the tree builder, not on its skew
        target. Unbalanced, a gated flop comes 100 to 150 ps late, over the

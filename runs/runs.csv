@@ -47,3 +47,4 @@ bench-time-1,rxdsp_lane,bench,,,,,,
 bench-time-1,rxdsp,bench,,,,,,
 insertion-1,rxdsp_lane,trial-signoff,0.0332,0.0000,0.0128,,,
 insertion-1,rxdsp,trial-signoff,0.0361,0.0000,0.0100,,,
+ci-3,both,ci,,,,,,

@@ -135,8 +135,11 @@ A larger cut needs fewer gated clock domains in the RTL, which would mean a
 new layout of both levels, or shorter sweeps in the reset, histogram and
 datapath runs, whose lengths their checks set now.
 
-The gate-level runs and the mutant check were not run with the new bench,
-so whether the same mutants are caught is not known. The AFE model's delayed
+The gate-level runs and the mutant check were not run with the new bench
+here. They ran later on the merged bench, in CI (ci-3) and in the whole
+sign-off runs of release-1-1-1, which caught the same mutants as mutants-3
+and passed every gate-level run; the bench's sums there were 36.3 s (lane)
+and 34.8 s (top). The AFE model's delayed
 launch (``launch_delay_max_ps`` above 0) now goes through a named event, which
 the bench no longer uses. A copy of the bench with 380 ps there, kept outside
 the repository, passed all twelve top runs with the same workload figures.

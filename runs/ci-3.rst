@@ -16,17 +16,17 @@ design review G5, faults-1), which added 32 s inside a job that was not the
 longest. The top's 13 fault entries rebuild the bench for each entry, about
 45 minutes at 4 cores, and are left to the sign-off runs.
 
-===============================================  ============
-Job (from its own log)                           Seconds
-===============================================  ============
-top mutant check                                 771
-lane mutant check                                656
-top function run (lock, design, bench, coverage) 722
-lane function run, faults included               722
-lane early sign-off                              452
-top early sign-off                               143
-whole run, ``.ci/run``                           776
-===============================================  ============
+=================================================  ============
+Job (from its own log)                             Seconds
+=================================================  ============
+top mutant check                                   771
+lane mutant check                                  656
+top function run (lock, design, bench, coverage)   722
+lane function run, faults included                 722
+lane early sign-off                                452
+top early sign-off                                 143
+whole run, ``.ci/run``                             776
+=================================================  ============
 
 The mutant checks gave the same scores and survivors as mutants-3 with the
 merged bench: lane 100% and 95% (control 106 survives), top 100% and 95%

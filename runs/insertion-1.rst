@@ -305,19 +305,19 @@ Repair margins of 20 ps at the top and 15 ps in the lane won that back.
 On run C, sign-off's slack, clocks and electrical checks
 (``--only slack,electrical,clocks``) and ``make check-clocks`` gave:
 
-=================================================  ===========  =========
-Figure (SS unless named)                           release 1.1  run C
-=================================================  ===========  =========
-flat ``core_clk`` insertion (check-clocks)         546.2 ps     385.6 ps
-flat ``core_clk`` skew                             38.7 ps      27.7 ps
-SRAM clock pins, latest                            627.5 ps     445.7 ps
-lane trees, flat insertion                         304.9 ps     305.1 ps
-lane ``core_clk`` mean arrival (sign-off)          264.9 ps     156.1 ps
-top ``core_clk`` mean arrival (sign-off)           487.6 ps     345.6 ps
-lane setup / hold (sign-off)                       +21.8 / +12.0  +33.2 / +12.8
-top setup / hold (sign-off)                        +42.4 / +6.7   +36.1 / +10.0
-top electrical                                     pass         fail
-=================================================  ===========  =========
+=================================================  ==============  ==============
+Figure (SS unless named)                           release 1.1     run C
+=================================================  ==============  ==============
+flat ``core_clk`` insertion (check-clocks)         546.2 ps        385.6 ps
+flat ``core_clk`` skew                             38.7 ps         27.7 ps
+SRAM clock pins, latest                            627.5 ps        445.7 ps
+lane trees, flat insertion                         304.9 ps        305.1 ps
+lane ``core_clk`` mean arrival (sign-off)          264.9 ps        156.1 ps
+top ``core_clk`` mean arrival (sign-off)           487.6 ps        345.6 ps
+lane setup / hold (sign-off)                       +21.8 / +12.0   +33.2 / +12.8
+top setup / hold (sign-off)                        +42.4 / +6.7    +36.1 / +10.0
+top electrical                                     pass            fail
+=================================================  ==============  ==============
 
 The flat insertion fell by 160.6 ps, more than the 119.6 ps estimated,
 because the top's own tree followed the lane view down (the tree builder

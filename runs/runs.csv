@@ -48,3 +48,5 @@ bench-time-1,rxdsp,bench,,,,,,
 insertion-1,rxdsp_lane,trial-signoff,0.0332,0.0000,0.0128,,,
 insertion-1,rxdsp,trial-signoff,0.0361,0.0000,0.0100,,,
 ci-3,both,ci,,,,,,
+release-1-1-1,rxdsp_lane,signoff,0.0218,0.0000,0.0120,0,0,6376
+release-1-1-1,rxdsp,signoff,0.0424,0.0000,0.0067,0,0,45948

@@ -179,8 +179,10 @@ edge with no hold time. It holds only the latest launch, so a hold check of
 the sample capture must take the earliest launch (0 ps) from the block's
 constraints. ``rxdsp_afe_model.sv`` is the testbench's model of one slice.
 It takes the lane clock as an input (``lane_clk``) where the slice drives
-``clk``, has no ``pe`` input, and adds ports for the stimulus and for the
-trims that it has applied.
+``clk``, has no ``pe`` input, and adds ports for the symbols, amplitude and
+postcursor. It keeps each sub-converter's offset, gain and skew, and the trims
+that it has applied, in arrays of its own, which the testbench sets and reads
+by name. Its sample bus changes at the rising edge of ``lane_clk``.
 
 Clocks
 ======

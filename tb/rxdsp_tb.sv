@@ -59,6 +59,7 @@ module rxdsp_tb;
 
   // Lane sources and AFE
   int skew_ps[LANES];
+  bit late_fall[LANES];
   int start_ps[LANES];
   int wander_target_ps[LANES];
   int wander_rate_ps[LANES];
@@ -74,10 +75,8 @@ module rxdsp_tb;
   int afe_offset[LANES][50];
   int afe_gain[LANES][50];
   int afe_skew[LANES][50];
-  int launch_delay_max_ps;
   logic [149:0] afe_sample[LANES];
   logic afe_sample_odd[LANES];
-  int afe_trim[LANES][50];
 
   // Samples from the AFE, or from the datapath vectors or one constant sample in its place
   bit vector_on[LANES];
@@ -146,7 +145,7 @@ module rxdsp_tb;
       .period_ps        (period_ps),
       .skew_ps          (skew_ps[n]),
       .start_ps         (start_ps[n]),
-      .late_fall        (n >= 2),
+      .late_fall        (late_fall[n]),
       .wander_target_ps (wander_target_ps[n]),
       .wander_rate_ps   (wander_rate_ps[n]),
       .lane_clk         (lane_clk[n]),
@@ -163,16 +162,11 @@ module rxdsp_tb;
       .odd                 (odd[n]),
       .amplitude           (amplitude),
       .postcursor          (postcursor),
-      .offset              (afe_offset[n]),
-      .gain                (afe_gain[n]),
-      .skew                (afe_skew[n]),
-      .launch_delay_max_ps (launch_delay_max_ps),
       .trim_valid          (trim_valid[n]),
       .trim_index          (trim_index[n]),
       .trim_value          (trim_value[n]),
       .sample              (afe_sample[n]),
-      .sample_odd          (afe_sample_odd[n]),
-      .trim                (afe_trim[n])
+      .sample_odd          (afe_sample_odd[n])
     );
 
     assign sample[n] = vector_on[n] ? vector_sample[n] : level_on[n] ? {SAMPLES{level_sample[n]}} : afe_sample[n];
@@ -318,6 +312,18 @@ module rxdsp_tb;
       end
     end
   end
+
+  // One wait statement for each lane clock. The simulator keeps a list of waiting
+  // processes for each distinct wait statement, and looks at every list in every
+  // evaluation, so a wait on lane_clk[lane] in each task would cost it one more list.
+  task automatic lane_edge(int lane);
+    case (lane)
+      0: @(posedge lane_clk[0]);
+      1: @(posedge lane_clk[1]);
+      2: @(posedge lane_clk[2]);
+      default: @(posedge lane_clk[3]);
+    endcase
+  endtask
 
   // Configuration access
   task automatic cycles(int count);
@@ -595,7 +601,33 @@ module rxdsp_tb;
     end
   endtask
 
-  // Impairments
+  // Impairments. The AFE model keeps its own copy, which afe_update writes after each
+  // change; it reads the copy at its next lane edge, as it read its ports before.
+  task automatic afe_update();
+    g_lane[0].u_afe.offset = afe_offset[0];
+    g_lane[0].u_afe.gain = afe_gain[0];
+    g_lane[0].u_afe.skew = afe_skew[0];
+    g_lane[1].u_afe.offset = afe_offset[1];
+    g_lane[1].u_afe.gain = afe_gain[1];
+    g_lane[1].u_afe.skew = afe_skew[1];
+    g_lane[2].u_afe.offset = afe_offset[2];
+    g_lane[2].u_afe.gain = afe_gain[2];
+    g_lane[2].u_afe.skew = afe_skew[2];
+    g_lane[3].u_afe.offset = afe_offset[3];
+    g_lane[3].u_afe.gain = afe_gain[3];
+    g_lane[3].u_afe.skew = afe_skew[3];
+  endtask
+
+  // the trim that the AFE model of a lane has applied to a sub-converter
+  function automatic int afe_trim(int lane, int index);
+    case (lane)
+      0: return g_lane[0].u_afe.trim[index];
+      1: return g_lane[1].u_afe.trim[index];
+      2: return g_lane[2].u_afe.trim[index];
+      default: return g_lane[3].u_afe.trim[index];
+    endcase
+  endfunction
+
   task automatic clear_impairments();
     postcursor = 0;
     for (int n = 0; n < LANES; n++)
@@ -604,6 +636,7 @@ module rxdsp_tb;
         afe_gain[n][i] = 0;
         afe_skew[n][i] = 0;
       end
+    afe_update();
   endtask
 
   function automatic int random_between(int low, int high);
@@ -618,6 +651,7 @@ module rxdsp_tb;
         afe_gain[n][i] = random_between(-8, 8);
         afe_skew[n][i] = random_between(-40, 40);
       end
+    afe_update();
   endtask
 
   // each lane wanders between -amplitude and +amplitude at its own rate
@@ -723,13 +757,13 @@ module rxdsp_tb;
     word = launched[lane] + SAMPLES * 6;
     probe_symbol[lane] = word + 5;
     do begin
-      @(posedge lane_clk[lane]);
+      lane_edge(lane);
       #1;
     end while (launched[lane] != word);
     launch_edge = lane_edges[lane];
     waited = 0;
     do begin
-      @(posedge lane_clk[lane]);
+      lane_edge(lane);
       #1;
       waited++;
     end while (pe[lane] === 8'd0 && waited < 40);
@@ -739,7 +773,7 @@ module rxdsp_tb;
       latency = int'(lane_edges[lane] - launch_edge);
       if (pe[lane] !== 8'd9)
         fail($sformatf("lane %0d: pe %0d for the probe word, expected 9", lane, $signed(pe[lane])));
-      @(posedge lane_clk[lane]);
+      lane_edge(lane);
       #1;
       if (pe[lane] !== 8'd0)
         fail($sformatf("lane %0d: pe %0d after the probe word, expected 0", lane, $signed(pe[lane])));
@@ -885,8 +919,8 @@ module rxdsp_tb;
     cycles(40);
     for (int n = 0; n < LANES; n++)
       for (int i = 0; i < 50; i++)
-        if (afe_trim[n][i] != trim_expect[n][i])
-          fail($sformatf("lane %0d: AFE trim %0d is %0d, written %0d", n, i, afe_trim[n][i], trim_expect[n][i]));
+        if (afe_trim(n, i) != trim_expect[n][i])
+          fail($sformatf("lane %0d: AFE trim %0d is %0d, written %0d", n, i, afe_trim(n, i), trim_expect[n][i]));
 
     // malformed packets change nothing
     malformed(0, 1, REG_CONTROL, 0);
@@ -1040,6 +1074,7 @@ module rxdsp_tb;
       afe_offset[n][20] = -576;
       afe_offset[n][45] = 576;
     end
+    afe_update();
   endtask
 
   task automatic compensate(int lane);
@@ -1053,8 +1088,8 @@ module rxdsp_tb;
 
   task automatic check_trims(int lane);
     for (int i = 0; i < 50; i++)
-      if (afe_trim[lane][i] != trim_expect[lane][i])
-        fail($sformatf("lane %0d: AFE trim %0d is %0d, accumulator %0d", lane, i, afe_trim[lane][i],
+      if (afe_trim(lane, i) != trim_expect[lane][i])
+        fail($sformatf("lane %0d: AFE trim %0d is %0d, accumulator %0d", lane, i, afe_trim(lane, i),
                        trim_expect[lane][i]));
   endtask
 
@@ -1084,7 +1119,7 @@ module rxdsp_tb;
       mark_other[n] = trim_count[n];
 
     do
-      @(posedge lane_clk[lane]);
+      lane_edge(lane);
     while (odd[lane] != odd_phase);
     #100;
     lane_reset_pulse(lane, minimum_reset_ps());
@@ -1093,6 +1128,7 @@ module rxdsp_tb;
     #(DRIVE_PS);
     trim_new = random_between(-20, 20);
     afe_gain[lane][5] = -trim_new;
+    afe_update();
     coef_write(lane, 55, trim_new);
     reg_read(REG_STATUS, status);
     if (status[8 + lane] !== 1'b1)
@@ -1131,6 +1167,7 @@ module rxdsp_tb;
     mark = trim_count[lane];
     trim_new = trim_expect[lane][12] + 3;
     afe_gain[lane][12] = -trim_new;
+    afe_update();
     coef_write(lane, 62, trim_new);
     cycles(RESET_CYCLES);
     lane_reset_release(lane);
@@ -1534,6 +1571,7 @@ module rxdsp_tb;
         afe_gain[n][i] = random_between(-12, 12);
         afe_skew[n][i] = random_between(-48, 48);
       end
+    afe_update();
     for (int i = 0; i < 50; i++)
       zeros[i] = 0;
     power_up();
@@ -1566,8 +1604,8 @@ module rxdsp_tb;
           if (accumulator[23:0] !== 24'd0 || abs_value(values[i]) > steps_max)
             fail($sformatf("lane %0d %s %0d accumulator %h after %0d cycles, at most %0d whole steps", n, names[c], i,
                            accumulator, window, steps_max));
-          if (c == 1 && values[i] != afe_trim[n][i])
-            fail($sformatf("lane %0d gain %0d accumulator %h, AFE trim %0d", n, i, accumulator, afe_trim[n][i]));
+          if (c == 1 && values[i] != afe_trim(n, i))
+            fail($sformatf("lane %0d gain %0d accumulator %h, AFE trim %0d", n, i, accumulator, afe_trim(n, i)));
         end
 
         // Skews count up to a common timing offset, which the CDR and the FFE share.
@@ -1666,7 +1704,7 @@ module rxdsp_tb;
     longint total;
     total = 0;
     repeat (PHASE_WORDS) begin
-      @(posedge lane_clk[lane]);
+      lane_edge(lane);
       #1;
       total += longint'($signed(pe[lane]));
     end
@@ -1688,6 +1726,7 @@ module rxdsp_tb;
       for (int n = 0; n < LANES; n++)
         for (int i = 0; i < 50; i++)
           afe_skew[n][i] = base[n][i] + (side == 0 ? PHASE_SHIFT : -PHASE_SHIFT);
+      afe_update();
       cycles(PHASE_SETTLE_CYCLES);
       fork
         if (side == 0)
@@ -1709,6 +1748,7 @@ module rxdsp_tb;
       join
     end
     afe_skew = base;
+    afe_update();
     reg_write(REG_CONTROL, CONTROL_ALIGN);
     for (int n = 0; n < LANES; n++) begin
       $display("NOTE lane %0d: mean pe %0.2f at +1/8 UI and %0.2f at -1/8 UI, %0.1f expected between", n, late[n],
@@ -1732,6 +1772,7 @@ module rxdsp_tb;
     clear_impairments();
     for (int n = 0; n < LANES; n++)
       afe_offset[n][7] = 64;
+    afe_update();
     power_up();
 
     // plain count
@@ -2165,7 +2206,7 @@ module rxdsp_tb;
   task automatic drive_vectors(int lane);
     logic [8:0] expected;
     for (int w = 0; w < DATAPATH_WORDS + PE_LATENCY; w++) begin
-      @(posedge lane_clk[lane]);
+      lane_edge(lane);
       #(DRIVE_PS);
       if (w >= PE_LATENCY) begin
         expected = datapath_pe[w - PE_LATENCY][9*lane +: 9];
@@ -2588,18 +2629,18 @@ module rxdsp_tb;
     cfg_in_valid = 1'b0;
     cfg_in_data = '0;
     amplitude = 8;
-    // The lane takes the sample bus on its falling edge, so any settling time up to the
-    // 380 ps input delay gives the same RTL result; the bus changes at the rising edge.
-    launch_delay_max_ps = 0;
     clear_impairments();
     for (int n = 0; n < LANES; n++) begin
       skew_ps[n] = 0;
       start_ps[n] = $urandom_range(period_ps - 1);
-      // Lanes 2 and 3 run in antiphase to lanes 0 and 1 while they do not wander, so
-      // the simulator meets four lane edge times in a cycle, not eight. Each lane
-      // keeps a phase of its own to the core clock.
+      // Lane 2 runs in antiphase to lane 0 at a random phase to the core clock, and
+      // lanes 1 and 3 change with the core clock (below), so while no lane wanders the
+      // simulator meets four event times in a core cycle, not six. Each lane keeps a
+      // phase of its own to the core clock. The draws stay as they were, so that the
+      // rest of the run draws the same values.
       if (n >= 2)
         start_ps[n] = start_ps[n - 2] + period_ps / 2;
+      late_fall[n] = n >= 2;
       wander_target_ps[n] = 0;
       wander_rate_ps[n] = 1;
       vector_on[n] = 1'b0;
@@ -2614,6 +2655,14 @@ module rxdsp_tb;
         trim_previous[n][i] = 0;
       end
     end
+
+    // Lanes 1 and 3 change with the core clock: lane 3 in phase with it, lane 1 in
+    // antiphase with the longer half of the odd period high, so that each edge of
+    // either falls on a core edge.
+    start_ps[1] = core_period_ps / 2 - 10;
+    late_fall[1] = 1'b1;
+    start_ps[3] = core_period_ps - 10;
+    late_fall[3] = 1'b0;
 
     // every reset asserted from the start
     core_reset_assert();

@@ -5,16 +5,11 @@ module rxdsp_afe_model (
   input  logic         odd,
   input  int           amplitude,
   input  int           postcursor,
-  input  int           offset[50],
-  input  int           gain[50],
-  input  int           skew[50],
-  input  int           launch_delay_max_ps,
   input  logic         trim_valid,
   input  logic [5:0]   trim_index,
   input  logic [7:0]   trim_value,
   output logic [149:0] sample,
-  output logic         sample_odd,
-  output int           trim[50]
+  output logic         sample_odd
 );
 
   timeunit 1ps;
@@ -22,6 +17,14 @@ module rxdsp_afe_model (
 
   // Units: amplitude in LSB per unit of symbol value, postcursor and gain
   // in 1/256, offset in 1/64 LSB and skew in 1/1024 UI, late positive.
+  //
+  // Each sub-converter's impairments, which the testbench sets, and the trims that
+  // the slice has applied, which it reads. They are variables and not ports, since
+  // the simulator copies an array port in every evaluation.
+  int offset[50];
+  int gain[50];
+  int skew[50];
+  int trim[50];
 
   function automatic real level(logic [1:0] index);
     return 2.0 * real'(index) - 3.0;
@@ -46,13 +49,16 @@ module rxdsp_afe_model (
   int n;
   real value;
   real waveform[27];
-  event launch;
 
   initial begin
     sample = '0;
     sample_odd = 1'b0;
-    for (int i = 0; i < 50; i++)
+    for (int i = 0; i < 50; i++) begin
+      offset[i] = 0;
+      gain[i] = 0;
+      skew[i] = 0;
       trim[i] = 0;
+    end
   end
 
   always @(posedge lane_clk) begin
@@ -73,19 +79,8 @@ module rxdsp_afe_model (
     end
     next_odd = odd;
 
-    if (launch_delay_max_ps > 0) begin
-      -> launch;
-    end else begin
-      sample = next_sample;
-      sample_odd = next_odd;
-    end
-  end
-
-  // Bus settles 0 to launch_delay_max_ps after the edge. With no delay the bus
-  // changes at the edge itself, which saves the simulator an evaluation per lane
-  // cycle; the lane takes the bus on the falling edge either way.
-  always @(launch) begin
-    #($urandom_range(launch_delay_max_ps));
+    // The bus changes at the rising edge. The lane takes it on the falling edge, so any
+    // settling time up to the slice's launch window gives the same RTL result.
     sample = next_sample;
     sample_odd = next_odd;
   end

@@ -50,3 +50,7 @@ insertion-1,rxdsp,trial-signoff,0.0361,0.0000,0.0100,,,
 ci-3,both,ci,,,,,,
 release-1-1-1,rxdsp_lane,signoff,0.0218,0.0000,0.0120,0,0,6376
 release-1-1-1,rxdsp,signoff,0.0424,0.0000,0.0067,0,0,45948
+bench-time-2,rxdsp_lane,bench,,,,,,
+bench-time-2,rxdsp,bench,,,,,,
+release-1-1-2,rxdsp_lane,signoff,0.0218,0.0000,0.0120,0,0,6376
+release-1-1-2,rxdsp,signoff,0.0424,0.0000,0.0067,0,0,45948

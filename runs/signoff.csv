@@ -12,7 +12,7 @@ rxdsp,exceptions,17
 rxdsp,hold_slack_ns,0.006707
 rxdsp,max_delays_ns,0.7
 rxdsp,period_ns,0.941
-rxdsp,power_mw,166.7
+rxdsp,power_mw,166.727
 rxdsp,setup_slack_ns,0.042432
 rxdsp,synth_cells,13672
 rxdsp,timed_endpoints,16510
@@ -30,7 +30,7 @@ rxdsp_lane,exceptions,24
 rxdsp_lane,hold_slack_ns,0.011986
 rxdsp_lane,max_delays_ns,0.7
 rxdsp_lane,period_ns,0.941
-rxdsp_lane,power_mw,22.4258
+rxdsp_lane,power_mw,22.4266
 rxdsp_lane,setup_slack_ns,0.021846
 rxdsp_lane,synth_cells,35682
 rxdsp_lane,timed_endpoints,29808

@@ -86,7 +86,7 @@ The RTL and the sign-off configurations are unchanged.
   waits of the tasks share four lists. The AFE model's delayed launch, which
   the bench had not used since bench-time-1, is removed: its sample bus
   changes at the rising edge, and the lane takes it on the falling edge.
-  Nine lists are left.
+  Seven lists are left (the same probe on the new bench).
 * **The AFE model keeps its impairments and trims in arrays of its own.** The
   bench writes them through ``afe_update`` after each change and reads the
   trims through ``afe_trim``, both by name. The model reads its copy at its
@@ -161,8 +161,8 @@ each bench ran beside the other level's gate-level, coverage and mutant work:
 Check                       lane                         top
 ==========================  ===========================  ===========================
 bench, sum of the runs      26.7 s, 11 of 11 pass        29.3 s, 12 of 12 pass
-coverage, lines / branches  100% (301/301), 100% (79/79) 99.52% (1038/1043),
-                                                         99.54% (430/432)
+coverage, lines / branches  100% (301/301),              99.52% (1038/1043),
+                            100% (79/79)                 99.54% (430/432)
 gatesim                     22 of 22 pass                24 of 24 pass
 mutants, all / control      100% / 95%, survivor 106     100% / 95%, survivor 96
 faults                      8 of 8 pass                  not run here

@@ -54,3 +54,4 @@ bench-time-2,rxdsp_lane,bench,,,,,,
 bench-time-2,rxdsp,bench,,,,,,
 release-1-1-2,rxdsp_lane,signoff,0.0218,0.0000,0.0120,0,0,6376
 release-1-1-2,rxdsp,signoff,0.0424,0.0000,0.0067,0,0,45948
+ci-4,both,ci,,,,,,

@@ -57,7 +57,7 @@ scheduler, ``perf probe`` on its resume functions):
 
 * The simulator keeps one list of waiting processes for each distinct wait
   statement and resumes and re-queues every list in every evaluation,
-  whether anyone waits on it or not. The bench had 31 such lists; 22 of them
+  whether anyone waits on it or not. The bench had 31 such lists; 23 of them
   came from ``@(posedge lane_clk[lane])`` in tasks, since the simulator
   copies a task into each caller and each copy's ``lane`` is a variable of
   its own. Four more were the AFE model's launch events, which the bench no

@@ -213,7 +213,9 @@ estimate_parasitics -placement
 
 # trees balanced for shift mode
 # In shift mode scan_clk drives every tree of the level through its mux, so a tree that is
-# shorter than the latest one gets buffers after its root until their mean arrivals meet.
+# shorter than the latest one gets buffers until their mean arrivals meet. They are counted
+# after the mux and then moved to its scan_clk input, so that the functional clock does not
+# pass them.
 set latest 0
 foreach clock [all_clocks] {
   set latest [expr {max($latest, [mean_clock_arrival [get_name $clock] SS])}]
@@ -226,6 +228,7 @@ foreach clock [all_clocks] {
       set cell [get_cells -of_objects $load]
       if {[get_full_name $cell] in [lmap root $roots { get_full_name $root }]} {
         set root_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        set mux $cell
       }
     }
   }
@@ -237,6 +240,79 @@ foreach clock [all_clocks] {
     estimate_parasitics -placement
   }
   puts [format "%s tree: mean arrival %.1f ps, latest tree %.1f ps" $name [mean_clock_arrival $name SS] $latest]
+
+  set count [expr {$step - 1}]
+  if {!$count} { continue }
+  foreach inst [$block getInsts] {
+    if {![string match ${name}_balance* [$inst getName]]} { continue }
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    foreach load [$output_net getITerms] {
+      if {[$load getInst] eq $inst} { continue }
+      $load disconnect
+      $load connect $input_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+  }
+  set scan_pin [get_pins -of_objects $mux -filter "name == B1"]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $clock_buffer -load_pins $scan_pin -buffer_name ${name}_shift_balance -net_name ${name}_shift_balance
+  }
+  estimate_parasitics -placement
+  puts [format "%s tree: %d balance buffers moved to %s, functional mean arrival %.1f ps" $name $count \
+    [get_full_name $scan_pin] [mean_clock_arrival $name SS]]
+}
+
+# output registers a level up
+# The gated leaves add a level to the tree, and the output registers would pass it too and
+# lose its delay off their budget. Each leaf that drives them gets a twin beside it, fed from
+# the net above its parent, which takes them over.
+if {[info exists early_outputs]} {
+  proc output_register {net} {
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq ""} { return "" }
+      if {[$driver findITerm CLK] ne "NULL"} { return $driver }
+      if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} { return "" }
+      set net [[$driver findITerm A] getNet]
+    }
+    return ""
+  }
+  proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+  }
+  set branch_pins [dict create]
+  foreach port [get_ports $early_outputs] {
+    set register [output_register [[$block findBTerm [get_name $port]] getNet]]
+    if {$register eq ""} { error "no register drives [get_name $port]" }
+    set clock_net [[$register findITerm CLK] getNet]
+    dict set branch_pins $clock_net [$register getName] 1
+  }
+  foreach {leaf_net registers} $branch_pins {
+    set leaf [net_driver $leaf_net]
+    set parent [net_driver [[$leaf findITerm A] getNet]]
+    if {![regexp {^BUF} [[$leaf getMaster] getName]] || $parent eq "" || ![regexp {^BUF} [[$parent getMaster] getName]]} {
+      error "[$leaf_net getName]: no leaf and parent buffer above [lindex [dict keys $registers] 0]"
+    }
+    set upper_net [[$parent findITerm A] getNet]
+    set pins [lmap name [dict keys $registers] { get_pins $name/CLK }]
+    lassign [$leaf getLocation] leaf_x leaf_y
+    insert_buffer -buffer_cell $clock_buffer -load_pins $pins -location [list [expr {$leaf_x / 1000.0}] [expr {$leaf_y / 1000.0}]] \
+      -buffer_name output_branch -net_name output_branch
+    set twin [net_driver [[[$block findInst [lindex [dict keys $registers] 0]] findITerm CLK] getNet]]
+    set input [$twin findITerm A]
+    $input disconnect
+    $input connect $upper_net
+    puts [format "%d output registers of %s moved to %s on %s" [llength $pins] [$leaf_net getName] [$twin getName] [$upper_net getName]]
+  }
+  estimate_parasitics -placement
 }
 
 # inputs captured on the falling edge

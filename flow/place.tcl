@@ -43,6 +43,92 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 estimate_parasitics -placement
+
+# scan enable trees
+# The resizer's fanout repair left a small buffer on a few dozen scan enables, which its
+# estimate passed and sign-off's extraction did not. Each scan enable net is built as a tree
+# here instead: its loads are split in halves across the longer side until a group is small
+# enough, a buffer drives each group from its middle, and the buffers are grouped the same way.
+proc load_groups {loads} {
+  if {[llength $loads] <= $::scan_enable_fanout} { return [list $loads] }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $index [lsort -index 0 $loads]]
+  set half [expr {[llength $sorted] / 2}]
+  concat [load_groups [lrange $sorted 0 $half-1]] [load_groups [lrange $sorted $half end]]
+}
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    lassign [$iterm getAvgXY] -> x y
+    lappend loads [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  }
+  return $loads
+}
+if {[info exists scan_enable_ports]} {
+  foreach port $scan_enable_ports {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set net [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    # Timing-driven placement has already buffered the net with pairs of inverters. They
+    # go first, and every load comes back onto the net; a load behind an odd number of
+    # inverters would need one of its own.
+    set removed 0
+    set sinks {}
+    set pending [list [list $net 0]]
+    while {[llength $pending]} {
+      set pending [lassign $pending item]
+      lassign $item current parity
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+          set output_net [[$inst findITerm Y] getNet]
+          lappend pending [list $output_net [expr {$parity ^ [string match INV* $master]}]]
+          $iterm disconnect
+          odb::dbInst_destroy $inst
+          incr removed
+        } elseif {$current ne $net} {
+          if {$parity} { error "$port: [$inst getName] takes the scan enable inverted" }
+          lappend sinks $iterm
+        }
+      }
+      if {$current ne $net} {
+        foreach iterm $sinks { $iterm disconnect; $iterm connect $net }
+        set sinks {}
+        odb::dbNet_destroy $current
+      }
+    }
+    set levels 0
+    set loads [net_loads $net]
+    puts "$port: $removed buffers taken out"
+    puts "$port: [llength $loads] loads"
+    while {[llength $loads] > $scan_enable_fanout} {
+      foreach group [load_groups $loads] {
+        set xs [lmap load $group { lindex $load 1 }]
+        set ys [lmap load $group { lindex $load 2 }]
+        set middle [list [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}] [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]]
+        insert_buffer -buffer_cell $scan_enable_buffer -load_pins [get_pins [lmap load $group { lindex $load 0 }]] \
+          -location $middle -buffer_name ${port}_tree -net_name ${port}_tree
+      }
+      set loads [net_loads $net]
+      incr levels
+      puts "$port: level $levels, [llength $loads] buffers"
+    }
+    # Later repair would size these down on its own estimate, as it did to the one that
+    # sign-off then failed.
+    set_dont_touch [get_cells -quiet ${port}_tree*]
+  }
+}
+
+estimate_parasitics -placement
 repair_design
 
 # clock roots beside their pins

@@ -113,12 +113,19 @@ set async_inputs {core_rst_n lane0_rst_n lane1_rst_n lane2_rst_n lane3_rst_n}
 
 # placement
 set place_density 0.70
+# scan enable trees, sized for the flow's slew margin under sign-off's extraction
+set scan_enable_ports {scan_en}
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx6f_ASAP7_75t_R
 
 # clock trees
 # BUFx12 in LVT drives the M5 trunks; the tree keeps well inside the skew limit, because
 # sign-off also holds port registers near the mean arrival.
 set clock_buffer BUFx12_ASAP7_75t_L
-set clock_max_skew 40
+# The top's tree holds the partition pins early on purpose, by the lane view's own tree, and
+# the builder keeps 50 ps of its skew limit back for what legalizing and routing add to such
+# a tree. At 40 ps that left it nothing to balance with (release 1.1 log).
+set clock_max_skew 60
 set clock_balance_step 25
 # The partitions' scan_clk pins are fed from the root mux, off the balanced tree, by a
 # trunk and branches with buffers at most 60 um apart.
@@ -126,7 +133,10 @@ set partition_root_pins {scan_clk}
 set root_pin_step 60
 
 # timing repair
-set setup_margin 0
+# With the top's tree following the shorter lane view, the functional bound of the static scan
+# outputs lost 34 ps to the new placement and repair (insertion-1, run A): setup is repaired
+# 20 ps past zero.
+set setup_margin 20
 set slew_margin 15
 # The scan clock's way from its pin to the root muxes and partitions is no tree in the
 # functional mode, so only a length limit gets it buffered.
@@ -137,9 +147,12 @@ set hold_margin 5
 # launch. Each buffer comes off the flat setup of the sample capture, which the partition's
 # budget leaves only about 30 ps for at the top, so these nets are kept from it.
 set hold_free_inputs {lane*_sample*}
-# Flat shift timing of the top's own chain outputs (scan_out[64] up) read 106 ps of hold
-# below the top's alone at SS, the partitions' registers being in the flat mean arrival.
-set shift_output_hold [list [lmap chain {64 65 66 67 68 69 70 71} { string cat scan_out\[$chain\] }] 120]
+# Flat shift timing counts the top's own chain outputs (scan_out[64] up) from the mean
+# arrival over the partitions' registers too, which take scan_clk later than the top's own
+# in that mode. Their hold is repaired against that flat mean, derived from the partitions'
+# views at SS, and 15 ps more for sign-off's extraction.
+set shift_output_hold [list [lmap chain {64 65 66 67 68 69 70 71} { string cat scan_out\[$chain\] }] flat]
+set shift_output_margin 15
 
 # global routing capacity held back for the detailed router
 set layer_adjustments {M2-M7 0.25}

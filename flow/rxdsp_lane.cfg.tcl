@@ -45,6 +45,10 @@ set async_inputs {lane_rst_n core_rst_n}
 
 # placement
 set place_density 0.70
+# scan enable trees, sized for the flow's slew margin under sign-off's extraction
+set scan_enable_ports {scan_en}
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx6f_ASAP7_75t_R
 
 # clock trees
 # BUFx12 in LVT drives the M5 trunks; the tree keeps well inside the skew limit, because
@@ -52,9 +56,16 @@ set place_density 0.70
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 40
 set clock_balance_step 25
+# The output registers of pe and the trims hang a level above the leaves that the gated
+# flops share, which keeps their clock near its release 1.0 arrival and inside sign-off's
+# 47 ps of the mean. The sample capture flops stay on the tree, because an earlier capture
+# clock comes off the sample setup margin.
+set early_outputs {pe* trim_valid trim_index* trim_value*}
 
 # timing repair
-set setup_margin 0
+# With the core tree off the balance chain, placement and repair around the new trees left an
+# FFE path 9 ps short of release 1.1 (insertion-1, run A): setup is repaired 15 ps past zero.
+set setup_margin 15
 set slew_margin 15
 # The scan clock's way from its pin to the root muxes and partitions is no tree in the
 # functional mode, so only a length limit gets it buffered.

@@ -267,7 +267,10 @@ foreach clock [all_clocks] {
 # output registers a level up
 # The gated leaves add a level to the tree, and the output registers would pass it too and
 # lose its delay off their budget. Each leaf that drives them gets a twin beside it, fed from
-# the net above its parent, which takes them over.
+# the net above its parent, which takes them over. A level can be worth 40 to 60 ps, more
+# than sign-off's 47 ps from the mean allows, so the twin is the strongest buffer that keeps
+# its registers within $early_output_lead of the mean at SS and FF, or else stays on the
+# leaf's own net.
 if {[info exists early_outputs]} {
   proc output_register {net} {
     while {$net ne "NULL"} {
@@ -287,6 +290,19 @@ if {[info exists early_outputs]} {
       if {[$iterm isOutputSignal]} { return [$iterm getInst] }
     }
     return ""
+  }
+  proc latency {pin scene} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    if {![regexp {\(\S+ \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} { error "no clock arrival at $pin in $scene" }
+    return [expr {($early + $late) / 2}]
+  }
+  foreach scene {SS FF} { set output_means($scene) [mean_clock_arrival $pin_clock $scene] }
+  proc earliest {pins} {
+    set lead 0
+    foreach scene {SS FF} {
+      foreach pin $pins { set lead [expr {max($lead, $::output_means($scene) - [latency $pin $scene])}] }
+    }
+    return $lead
   }
   set branch_pins [dict create]
   foreach port [get_ports $early_outputs] {
@@ -310,9 +326,27 @@ if {[info exists early_outputs]} {
     set input [$twin findITerm A]
     $input disconnect
     $input connect $upper_net
-    puts [format "%d output registers of %s moved to %s on %s" [llength $pins] [$leaf_net getName] [$twin getName] [$upper_net getName]]
+    set chosen ""
+    foreach cell $early_output_buffers {
+      replace_cell $twin $cell
+      estimate_parasitics -placement
+      set lead [earliest $pins]
+      if {$lead <= $early_output_lead} {
+        set chosen $cell
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      $input disconnect
+      $input connect $leaf_net
+      replace_cell $twin $clock_buffer
+      estimate_parasitics -placement
+      set chosen "$clock_buffer on [$leaf_net getName]"
+      set lead [earliest $pins]
+    }
+    puts [format "%d output registers of %s moved to %s (%s), at most %.1f ps ahead of the mean" \
+      [llength $pins] [$leaf_net getName] [$twin getName] $chosen $lead]
   }
-  estimate_parasitics -placement
 }
 
 # inputs captured on the falling edge

@@ -65,59 +65,7 @@ proc read_shift_mode {sdc} {
     define_scene shift_$corner -mode shift -liberty $::corner_files($corner)
   }
   read_sdc -mode shift $sdc
-  shift_output_hold
   set_mode func
-}
-
-# Hold targets of the scan outputs for repair. Flat timing counts a port's budget from the
-# mean arrival over the partitions' registers too, which arrive later in shift mode than
-# the top's own, so the top's chain outputs are held that much longer here. Sign-off and
-# the views keep to the SDC.
-proc shift_output_hold {} {
-  if {![info exists ::shift_output_hold]} { return }
-  foreach {ports delay} $::shift_output_hold {
-    set ports [get_ports $ports]
-    if {$delay eq "flat"} { set delay [flat_shift_gap] }
-    set_output_delay {*}[at_mean_arrival scan_clk] -min [expr {-$delay}] $ports
-    puts "[llength $ports] scan outputs held $delay ps longer in shift mode"
-  }
-}
-
-# How much later the flat mean arrival of scan_clk comes than the top's own at SS, with the
-# partitions' registers at their pin's arrival plus the mean that their view step wrote, and
-# a margin for the spread between the flow's wires and sign-off's extraction.
-proc flat_shift_gap {} {
-  if {![info exists ::clock_tree_built] || !$::clock_tree_built} { return 0 }
-  set own [::clock_arrival::sinks scan_clk]
-  if {![dict exists $own shift_SS]} { error "flat_shift_gap: no scan_clk arrival at shift_SS" }
-  set own [dict get $own shift_SS]
-  set total [expr {[tcl::mathop::+ {*}[dict values $own]]}]
-  set count [dict size $own]
-  foreach lib $::env(MACRO_LIBS) {
-    if {![regexp {^(.*/(\w+))\.SS\.lib$} $lib -> stem partition]} { continue }
-    set file [open $stem.SS.shift.arrival]
-    set lines [split [string trim [read $file]] \n]
-    close $file
-    set line [lsearch -inline -index 0 $lines scan_clk]
-    if {[llength $line] != 3} { error "flat_shift_gap: no scan_clk line in $stem.SS.shift.arrival" }
-    lassign $line -> mean registers
-    foreach inst [get_cells -filter "ref_name == $partition"] {
-      set pin [get_pins [get_full_name $inst]/scan_clk]
-      with_output_to_variable text { report_arrival -scene shift_SS -digits 3 $pin }
-      set head "(scan_clk ^) r "
-      set at [string first $head $text]
-      if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-        error "flat_shift_gap: no scan_clk arrival at [get_full_name $pin]"
-      }
-      set total [expr {$total + $registers * (($early + $late) / 2 + $mean)}]
-      incr count $registers
-      puts [format "%s: scan_clk at the pin %.1f ps, %d registers at %.1f ps past it" [get_full_name $pin] $late $registers $mean]
-    }
-  }
-  set own_mean [::clock_arrival::mean $own]
-  set gap [expr {$total / $count - $own_mean}]
-  puts [format "flat scan_clk mean %.1f ps, the top's own %.1f ps: gap %.1f ps" [expr {$total / $count}] $own_mean $gap]
-  return [expr {round($gap + $::shift_output_margin)}]
 }
 
 # timing and size figures of a saved stage

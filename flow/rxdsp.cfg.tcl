@@ -108,6 +108,11 @@ set bump_offset {VSS 10.0 VDD 30.0}
 # scan: the partitions' chains pass straight through on scan_in[63:0]
 set scan_chains 8
 set scan_first_chain 64
+# The top's own registers take scan_clk some 350 ps before the partitions', whose mean sets
+# the chain ports' budgets in flat shift timing. A lockup latch at the end of each of the
+# top's chains holds its output into the low phase, where a pad would have cost the
+# functional bound on those ports.
+set scan_output_lockups 1
 set scan_chain_limit 1000
 set async_inputs {core_rst_n lane0_rst_n lane1_rst_n lane2_rst_n lane3_rst_n}
 
@@ -147,12 +152,6 @@ set hold_margin 5
 # launch. Each buffer comes off the flat setup of the sample capture, which the partition's
 # budget leaves only about 30 ps for at the top, so these nets are kept from it.
 set hold_free_inputs {lane*_sample*}
-# Flat shift timing counts the top's own chain outputs (scan_out[64] up) from the mean
-# arrival over the partitions' registers too, which take scan_clk later than the top's own
-# in that mode. Their hold is repaired against that flat mean, derived from the partitions'
-# views at SS, and 15 ps more for sign-off's extraction.
-set shift_output_hold [list [lmap chain {64 65 66 67 68 69 70 71} { string cat scan_out\[$chain\] }] flat]
-set shift_output_margin 15
 
 # global routing capacity held back for the detailed router
 set layer_adjustments {M2-M7 0.25}

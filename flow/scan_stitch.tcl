@@ -229,10 +229,18 @@ foreach item $chains {
   }
 
   # The RTL drives the scan outputs low: the tie cell goes once it drives nothing.
+  # Where the level's own chains end at a port, a lockup latch holds the output for half a
+  # cycle: flat shift timing counts it from the partitions' later clock.
   set scan_out [$block findBTerm "scan_out\[$index\]"]
   set old_net [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect [[$previous findITerm QN] getNet]
+  if {[info exists scan_output_lockups] && $scan_output_lockups} {
+    if {[dict get $edge_of $previous] ne "rise"} { error "chain $index ends on a falling-edge flop" }
+    $scan_out connect [lockup $previous]
+    incr chain_lockups
+  } else {
+    $scan_out connect [[$previous findITerm QN] getNet]
+  }
   if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
     set loads 0
     foreach iterm [$old_net getITerms] {

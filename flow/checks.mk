@@ -2,8 +2,9 @@
 # end of the Makefile. Each writes its reports to build/checks and fails on a miss.
 #
 #   make check-gray       the 24 Gray pointer buses, per partition and flat at the top
-#   make check-clocks     insertion delay and skew of every tree
-#   make flat-timing      setup and hold, the top flat across its partitions, both modes
+#   make check-clocks     insertion delay and skew of every tree, and the release targets
+#   make flat-timing      setup and hold, the top flat across its partitions, both modes,
+#                         and the release targets
 #   make check-latency    lane clock edges from the sample pins to pe
 #   make lane-budgets     the partition's lane budgets against the top's share
 #   make equiv-lane       the placed lane's netlist against the RTL
@@ -28,6 +29,23 @@ CORE_SKEW_PS := 100
 PE_LATENCY_CYCLES := 14
 
 export GRAY_SPREAD_PS GRAY_PATH_PS LANE_INSERTION_PS LANE_SKEW_PS CORE_INSERTION_PS CORE_SKEW_PS PE_LATENCY_CYCLES
+
+# Release 1.2 targets, judged beside the limits. A miss fails its check unless the pending
+# list holds a row for it (scripts/targets.tcl). The clock targets are judged at SS alone,
+# setup and hold in every mode and corner.
+TARGET_CORNER := SS
+CORE_INSERTION_TARGET_PS := 450
+CORE_TREE_TARGET_PS := 200
+CORE_SKEW_TARGET_PS := 100
+LANE_INSERTION_TARGET_PS := 350
+LANE_SKEW_TARGET_PS := 80
+SETUP_TARGET_PS := 10
+HOLD_TARGET_PS := 5
+PE_TARGET_PS := 70
+PENDING_FILE ?= signoff/pending
+
+export TARGET_CORNER CORE_INSERTION_TARGET_PS CORE_TREE_TARGET_PS CORE_SKEW_TARGET_PS LANE_INSERTION_TARGET_PS \
+  LANE_SKEW_TARGET_PS SETUP_TARGET_PS HOLD_TARGET_PS PE_TARGET_PS PENDING_FILE
 
 # Inputs of a check: the routed netlist and parasitics of each level, or for an earlier
 # stage (TOP_STAGE=5_1_cts, say) a netlist written from its database with estimated wires.
@@ -100,13 +118,14 @@ lane-budgets:
 	done; exit $$status
 
 # Each check must fail on its bad input, a small lane netlist (bad.v, with parasitics left
-# out) and its own constraints in tests/cases/NAME.
+# out) and its own constraints in tests/cases/NAME, with an empty pending list.
 CHECK_CASES := check_gray:check_gray.tcl check_clocks:check_clocks.tcl flat_timing:flat_timing.tcl latency:latency.tcl
 check-tests:
 	@mkdir -p $(CHECKS)/cases; status=0; \
 	for item in $(CHECK_CASES); do \
 	  case=$${item%%:*}; script=$${item#*:}; report=$(CHECKS)/cases/$$case.rpt; \
-	  if $(call check_session,rxdsp_lane,SS,func,$$report,tests/cases/$$case/rxdsp_lane/bad,tests/cases/$$case/func.sdc,scripts/$$script); then \
+	  if PENDING_FILE=tests/cases/targets/pending/empty \
+	    $(call check_session,rxdsp_lane,SS,func,$$report,tests/cases/$$case/rxdsp_lane/bad,tests/cases/$$case/func.sdc,scripts/$$script); then \
 	    echo "$$case passed its bad input"; status=1; \
 	  elif grep -q '^Error' $(CHECKS)/cases/$$case.log; then \
 	    echo "$$case could not run, see $(CHECKS)/cases/$$case.log"; status=1; \

@@ -51,11 +51,13 @@ read_sdc [need $::env(SDC_FILE)]
 set_propagated_clock [all_clocks]
 
 # The partitions' crossings are bounded inside each one, so they are read under every
-# instance. In shift mode one clock drives every tree and there is no crossing.
+# instance. In shift mode one clock drives every tree and there is no crossing. A small
+# bad input names its own file.
+set crossings [expr {[info exists ::env(CROSSINGS_SDC)] ? $::env(CROSSINGS_SDC) : "constraints/$partition.crossings.sdc"}]
 if {$level ne $partition && $mode eq "func"} {
   foreach lane $lanes {
     current_instance $lane
-    source [need constraints/$partition.crossings.sdc]
+    source [need $crossings]
     current_instance
   }
 }

@@ -6,8 +6,11 @@
 
 CASES_DIR := tests/cases
 CASE_OUT := $(BUILD)/cases
+TARGET_CASES := targets-core-insertion targets-core-tree targets-core-skew targets-lane-core-tree targets-lane-clock \
+  targets-clocks-open targets-setup targets-hold targets-pe targets-setup-open targets-pe-open \
+  targets-pending-missing targets-pending-unparsable targets-pending-stale
 CASE_NAMES := vt-slvt-heavy vt-truncated placed-macros $(foreach level,$(LEVELS),floorplan-$(level)) bumps \
-  afe-views xcheck lane-tests tools power-clock-as-logic power-truncated ir-short-row
+  afe-views xcheck lane-tests tools power-clock-as-logic power-truncated ir-short-row $(TARGET_CASES)
 
 # A case passes only when its check fails and the check's output matches every line of
 # the case's .expect file (extended regular expressions). A check that passes, stops early
@@ -23,6 +26,20 @@ while IFS= read -r pattern; do \
 done < $(2); \
 if [ $$missing -ne 0 ]; then echo "$(1): the check failed for another reason or could not run"; exit 1; fi; \
 echo "$(1): the check failed its bad input, as it must ($$(( $$(date +%s) - start )) s)"
+endef
+
+# The same for a case that must pass, and print the lines of its .expect file.
+#   $(call expect_success,NAME,EXPECT_FILE,COMMAND)
+define expect_success
+@mkdir -p $(CASE_OUT); log=$(CASE_OUT)/$(1).log; \
+if [ ! -s $(2) ]; then echo "$(1): no expected message in $(2)"; exit 1; fi; \
+if ! ( $(3) ) > $$log 2>&1; then echo "$(1): the check failed, see $$log"; exit 1; fi; \
+missing=0; \
+while IFS= read -r pattern; do \
+  grep -Eq -- "$$pattern" $$log || { echo "$(1): no line of $$log matches $$pattern"; missing=1; }; \
+done < $(2); \
+if [ $$missing -ne 0 ]; then echo "$(1): the check passed without the expected lines"; exit 1; fi; \
+echo "$(1): the check passed and printed what it must"
 endef
 
 # inputs of each case, which may be pointed elsewhere by hand
@@ -112,5 +129,84 @@ case-ir-short-row:
 	$(call expect_failure,ir-short-row,$(CASES_DIR)/ir_path/short_row.expect,\
 	  python3 scripts/ir_path.py --drops $(CASES_DIR)/ir_path/drops --currents $(CASES_DIR)/ir_path/short_row.current.csv \
 	  --net VDD --layers "M1 M2" --start-layer M1 --at 1.0 1.0)
+
+# Release targets of the clock and timing checks, on a small top of four small lanes. Each
+# case misses one kind of target and meets every limit, with the other misses listed as
+# pending, and the open cases list them all. A target equal to its limit stays failed with
+# a row. The pending list itself may be missing, unparsable or hold a row for a met target.
+TARGETS_CASE := $(CASES_DIR)/targets
+TARGETS_OUT := $(CASE_OUT)/targets
+#   $(call target_session,LEVEL,SCRIPT,NAME,SDC,PENDING[,TOP NETLIST[,PARTITION INPUTS]])
+target_session = mkdir -p $(TARGETS_OUT); \
+  LEVEL=$(1) CORNER=SS MODE=func REPORT=$(TARGETS_OUT)/$(3).rpt \
+  PARTITION_NETLIST=$(if $(7),$(7),$(TARGETS_CASE)/rxdsp_lane/late_core).v \
+  PARTITION_PARASITICS=$(if $(7),$(7),$(TARGETS_CASE)/rxdsp_lane/late_core).spef \
+  TOP_NETLIST=$(if $(6),$(6),$(TARGETS_CASE)/rxdsp/late_trunk.v) TOP_PARASITICS=$(TARGETS_CASE)/rxdsp/late_trunk.spef \
+  SDC_FILE=$(TARGETS_CASE)/$(4) CROSSINGS_SDC=$(TARGETS_CASE)/crossings.sdc PENDING_FILE=$(TARGETS_CASE)/pending/$(5) \
+  TPRAM_VIEWS=$(abspath $(TPRAM_VIEWS)) THREADS=$(CHECK_THREADS) $(PNR_SHELL) scripts/$(2) > $(TARGETS_OUT)/$(3).log 2>&1; \
+  status=$$?; cat $(TARGETS_OUT)/$(3).log $(TARGETS_OUT)/$(3).rpt; exit $$status
+
+# flat core insertion and the partitions' core trees, each missed alone
+case-targets-core-insertion:
+	$(call expect_failure,targets-core-insertion,$(TARGETS_CASE)/core_insertion.expect,\
+	  $(call target_session,rxdsp,check_clocks.tcl,core_insertion,rxdsp.func.sdc,core_tree))
+
+case-targets-core-tree:
+	$(call expect_failure,targets-core-tree,$(TARGETS_CASE)/core_tree.expect,\
+	  $(call target_session,rxdsp,check_clocks.tcl,core_tree,rxdsp.func.sdc,core_insertion))
+
+# a top register at the root of core_clk, over the skew limit and its equal target
+case-targets-core-skew:
+	@mkdir -p $(TARGETS_OUT) && sed -f $(TARGETS_CASE)/early_register.sed $(TARGETS_CASE)/rxdsp/late_trunk.v \
+	  > $(TARGETS_OUT)/early_register.v
+	$(call expect_failure,targets-core-skew,$(TARGETS_CASE)/core_skew.expect,\
+	  $(call target_session,rxdsp,check_clocks.tcl,core_skew,rxdsp.func.sdc,clocks_open,$(TARGETS_OUT)/early_register.v))
+
+case-targets-lane-core-tree:
+	$(call expect_failure,targets-lane-core-tree,$(TARGETS_CASE)/lane_core_tree.expect,\
+	  $(call target_session,rxdsp_lane,check_clocks.tcl,lane_core_tree,lane.func.sdc,empty))
+
+# the late lane tree of the clock check's own bad input, over the limits that its targets equal
+case-targets-lane-clock:
+	$(call expect_failure,targets-lane-clock,$(TARGETS_CASE)/lane_clock.expect,\
+	  $(call target_session,rxdsp_lane,check_clocks.tcl,lane_clock,lane.func.sdc,lane_clock,,$(CASES_DIR)/check_clocks/rxdsp_lane/bad))
+
+case-targets-clocks-open:
+	$(call expect_success,targets-clocks-open,$(TARGETS_CASE)/clocks_open.expect,\
+	  $(call target_session,rxdsp,check_clocks.tcl,clocks_open,rxdsp.func.sdc,clocks_open))
+
+# setup and hold under their targets at the partition, and pe flat at the top
+case-targets-setup:
+	$(call expect_failure,targets-setup,$(TARGETS_CASE)/setup.expect,\
+	  $(call target_session,rxdsp_lane,flat_timing.tcl,setup,lane.setup.sdc,empty))
+
+case-targets-hold:
+	$(call expect_failure,targets-hold,$(TARGETS_CASE)/hold.expect,\
+	  $(call target_session,rxdsp_lane,flat_timing.tcl,hold,lane.hold.sdc,empty))
+
+case-targets-pe:
+	$(call expect_failure,targets-pe,$(TARGETS_CASE)/pe.expect,\
+	  $(call target_session,rxdsp,flat_timing.tcl,pe,rxdsp.func.sdc,empty))
+
+case-targets-setup-open:
+	$(call expect_success,targets-setup-open,$(TARGETS_CASE)/setup_open.expect,\
+	  $(call target_session,rxdsp_lane,flat_timing.tcl,setup_open,lane.setup.sdc,setup))
+
+case-targets-pe-open:
+	$(call expect_success,targets-pe-open,$(TARGETS_CASE)/pe_open.expect,\
+	  $(call target_session,rxdsp,flat_timing.tcl,pe_open,rxdsp.func.sdc,pe))
+
+# the pending list: absent, a row without its figure, and a row under which nothing misses
+case-targets-pending-missing:
+	$(call expect_failure,targets-pending-missing,$(TARGETS_CASE)/pending_missing.expect,\
+	  $(call target_session,rxdsp_lane,check_clocks.tcl,pending_missing,lane.func.sdc,absent))
+
+case-targets-pending-unparsable:
+	$(call expect_failure,targets-pending-unparsable,$(TARGETS_CASE)/pending_unparsable.expect,\
+	  $(call target_session,rxdsp_lane,check_clocks.tcl,pending_unparsable,lane.func.sdc,unparsable))
+
+case-targets-pending-stale:
+	$(call expect_failure,targets-pending-stale,$(TARGETS_CASE)/pending_stale.expect,\
+	  $(call target_session,rxdsp_lane,check_clocks.tcl,pending_stale,lane.func.sdc,stale))
 
 .PHONY: check-cases $(addprefix case-,$(CASE_NAMES))

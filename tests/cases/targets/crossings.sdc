@@ -1,0 +1,1 @@
+# crossings of the small lane: none

@@ -94,10 +94,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL ties the top's scan outputs low"
 
-# Release 1.1 goals: block power and the grid's drop with margin under the top's 2.5% share
+# Release 1.2 goals: block power at most 2% over 1.1.2's 166.73 mW, the worse rail's drop
+# with margin under the top's 2.5% share, and setup and hold margin in every mode and corner
 [[goal]]
 figure = "power_mw"
-max = 172
+max = 170
 
 [[goal]]
 figure = "ir_drop_pct"
@@ -106,6 +107,10 @@ max = 2.0
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
 
 # Stuck coefficient write enables, one lane each. A stuck-at-1 enable writes the lane's
 # last update again after a reset, which the histogram run's reset checks catch. An

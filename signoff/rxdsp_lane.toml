@@ -136,10 +136,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL ties scan_out low"
 
-# Release 1.1 goals: 10% under 1.0.1's 27.08 mW, the drop kept, and setup margin at SS
+# Release 1.2 goals: workload power at most 2% over 1.1.2's 22.43 mW, the drop kept, and
+# setup and hold margin in every mode and corner
 [[goal]]
 figure = "power_mw"
-max = 24.4
+max = 22.9
 
 [[goal]]
 figure = "ir_drop_pct"
@@ -148,6 +149,10 @@ max = 0.5
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
 
 # clock gate faults that change no output, caught by the unit testbenches' edge counts
 [[fault]]

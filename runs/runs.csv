@@ -55,3 +55,5 @@ bench-time-2,rxdsp,bench,,,,,,
 release-1-1-2,rxdsp_lane,signoff,0.0218,0.0000,0.0120,0,0,6376
 release-1-1-2,rxdsp,signoff,0.0424,0.0000,0.0067,0,0,45948
 ci-4,both,ci,,,,,,
+checks-8,rxdsp_lane,flat,0.0209,0.0000,0.0131,,,
+checks-8,rxdsp,flat,0.0209,0.0000,0.0119,,,

@@ -385,8 +385,8 @@ feeds the top's registers, the SRAMs and each partition's ``core_clk`` pin.
 Its 600 ps of insertion and 100 ps of skew count across the hierarchy, from
 the block pin to every register. We give the top's trunk up to 400 ps to each
 partition pin, over at most about 300 um of buffered wire, and the
-partition's small core tree up to 200 ps. The top's tree balances its own
-registers and the SRAM clock pins to the partitions' core registers.
+partition's small core tree up to 200 ps. How the trees of the two levels
+meet is described under Tree structure below.
 
 Each lane tree starts at the partition's ``lane_clk`` pin. At the top the lane
 clock only passes from the block pin to the partition pin straight above it,
@@ -395,14 +395,20 @@ so the 350 ps that the AFE owner budgets against is the partition's own tree.
 A clock mux wrapper at the root of every tree selects ``scan_clk`` when
 ``scan_mode`` is 1. The top has one at its ``core_clk`` root, and each
 partition has one at its ``lane_clk`` root and one at its ``core_clk`` root,
-so a partition can be timed and shifted on its own. At the top, each
-partition's ``scan_clk`` pin is fed from the top's tree behind its mux, like
-its ``core_clk`` pin, so that in shift mode the partitions' trees hang off the
-top's and the paths between the levels keep the balance that the core tree
-gives them. Fed from the bare ``scan_clk`` port instead, the partitions' trees
-arrived about 240 ps before the top's and the paths from their outputs into
-the top failed hold by up to 183 ps in shift mode (flat timing of the first
-routed top).
+so a partition can be timed and shifted on its own. At the top, the
+partitions' ``scan_clk`` pins are fed from the output of the top's root mux,
+as in the RTL, but the flow keeps them off the top's tree. A trunk of their
+own (the root feed) climbs the middle channel from the mux to the partitions'
+north edge and branches to each pin, with buffers at most 60 um apart. On the
+tree, the builder would balance each pin against the registers and so delay
+every partition's shift tree. In shift mode the partitions' trees therefore
+start where the top's tree starts, and the paths between the levels keep
+their balance. Fed from the bare ``scan_clk`` port instead, the partitions'
+trees arrived about 240 ps before the top's and the paths from their outputs
+into the top failed hold by up to 183 ps in shift mode (flat timing of the
+first routed top). In the functional mode these pins carry ``core_clk``, and
+the flow holds them at 0 by case analysis, because the partition's view
+cannot tell the modes apart.
 
 =========  =============  ===========  ==================================  ============================
 Mode       ``scan_mode``  ``scan_en``  Clocks                              Timed
@@ -426,6 +432,124 @@ get the same bound to their first synchronizer flop.
 Synthesis maps logic to LVT, RVT and SLVT cells and flip-flops to LVT. The
 first synthesis gave 14% SLVT in the lane and 1% in the top, against the
 limit of 28%, which a check of the flow holds after each stage.
+
+Tree structure
+--------------
+
+Shift balance in a partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In shift mode ``scan_clk`` drives both trees of a partition through their
+muxes, and the chains and the paths between the two trees need them to
+arrive together. The lane tree is the longer one (a mean arrival of 263.6 ps
+at SS on the flow's estimate in 1.1, against 163.3 ps for the core tree
+without balance buffers, run ``insertion-1``). The core tree is brought up to
+it by a chain of BUFx12 on the core mux's ``scan_clk`` input, ahead of the
+mux, so the chain counts only while ``scan_mode`` is 1, in shift and in
+capture. In the functional mode ``core_clk`` passes the mux straight into its
+tree.
+
+The flow adds one buffer at a time until the core tree's mean arrival at SS
+is less than half of ``clock_balance_step`` (12.5 ps) short of the lane
+tree's. The chain can therefore end up to 12.5 ps short of the lane tree, or
+up to about 11 ps past it (one buffer of about 23.5 ps at SS, less 12.5 ps),
+and the shift-mode hold repair takes up the rest. At the top the core tree is the only tree
+behind a root mux, so it takes no chain.
+
+In 1.1 the chain (five buffers, 119.6 ps at SS) stood after the mux. It
+counted in the functional insertion, although the two clocks are
+asynchronous in that mode and every path between them is bounded with
+``-ignore_clock_latency``, and the top's tree builder then delayed the top's
+own registers to match it. Moved to the mux's ``scan_clk`` input on the
+layout trial of ``insertion-1`` (run C), it gave:
+
+============================================  ============  ============
+Figure at SS                                  1.1           trial
+============================================  ============  ============
+flat ``core_clk`` insertion                   546.2 ps      385.6 ps
+lane ``core_clk`` mean arrival (sign-off)     264.9 ps      156.1 ps
+SRAM clock pins, latest                       627.5 ps      445.7 ps
+============================================  ============  ============
+
+The top's tree and the lane view
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's tree builder balances the top's own registers, with the SRAM clock
+pins hung on their nearest leaves, against the partitions' ``core_clk`` pins
+plus the core clock tree arcs of the lane view. Without the chain the view's
+core tree is shorter by the chain's delay, and the top's own registers are
+delayed only as far as that tree needs. The trunk from the root mux to the
+partition pins keeps its form. The builder gave the 1.1 trunk one level more
+than 1.0.1's (five BUFx12 to ``u_lane1`` against four) and left the top's
+latest sink, in ``u_hist`` behind its clock gate, 30.6 ps after the top's
+mean. Neither cause has been found yet. Both are traced in run
+``insertion-2`` for the release record of 1.2, and the trees are accepted on
+the flat figures of the targets below, whatever their depth.
+
+Shift hold at the top's chain outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's own registers sit on the tree behind the root mux in both modes,
+while the partitions' ``scan_clk`` pins hang on the root feed. When the top's
+tree comes down, the top's own shift arrivals fall with it and the
+partitions' stay where they are. Flat timing counts the top's chain outputs
+(``scan_out[64]`` to ``scan_out[71]``, minimum output delay 0) from the mean
+``scan_clk`` arrival over the whole block, which the partitions' registers
+dominate, while the top alone counts them from its own mean. The flow
+therefore holds these outputs longer than the SDC asks, by a pad that was
+set for 1.1 at 120 ps on a flat gap of 102 to 106 ps. On the trial the top's
+mean fell by 142 ps at SS, which would leave that pad at about -118 ps of
+flat shift hold at SS and -67 ps at FF.
+
+The pad is now derived by the flow. Once the trees stand, the top's clock
+tree step takes the flat gap as the mean ``scan_clk`` arrival over all
+registers of the block, each partition weighted by its register count, less
+the top's own mean. A partition's arrival is the arrival at its ``scan_clk``
+pin plus its own mean ``scan_clk`` arrival from that pin, which the
+partition's view step writes beside its views. The pad is the gap plus the
+hold uncertainty (8 ps) and a margin. It is worked out at SS and at FF, and
+the larger figure is applied, because one output delay serves both corners
+of the shift mode. The step fails when a partition's figure is missing.
+
+We did not balance the top's shift tree against the partitions instead, by
+feeding their ``scan_clk`` pins from ahead of the root mux and delaying the
+mux's scan input. That changes the connection at the partitions' ``scan_clk``
+pins against the RTL, which the equivalence check refuses, and the RTL is
+frozen.
+
+The same gap lies on the capture-mode paths between the top's own registers
+and the partitions. Flat shift setup and hold at SS and FF
+(``make flat-timing``) and the capture timing check
+(``make capture-timing``) are reported before and after the change.
+
+Targets of release 1.2
+----------------------
+
+Release 1.2 rebuilds the trees of both levels as above. Several of its
+targets are tighter than the specification's limits, which still hold, and
+the checks report the targets apart from those limits.
+
+======================================  ==============================  ==========================
+Figure                                  Target                          Checked by
+======================================  ==============================  ==========================
+flat ``core_clk`` insertion, SS         at most 450 ps                  ``make check-clocks``
+each partition's ``core_clk`` tree,     at most 200 ps                  ``make check-clocks``
+pin to latest sink, flat
+flat ``pe`` and trim slack from the     at least +70 ps                 ``make flat-timing``
+pin, SS
+setup, each level, every mode and       at least +10 ps                 sign-off,
+corner, and flat                                                        ``make flat-timing``
+hold, the same                          at least +5 ps                  sign-off,
+                                                                        ``make flat-timing``
+``lane_clk`` insertion and skew         at most 350 ps and 80 ps        ``make check-clocks``
+``core_clk`` skew, flat                 at most 100 ps                  ``make check-clocks``
+each Gray bus                           bits within 150 ps, no bit      ``make check-gray``
+                                        over 700 ps
+SLVT cells                              at most 28%                     ``make vt-share-LEVEL``
+power on the workload, TT               lane 22.9 mW, block 170 mW      sign-off's power check
+                                        (2% above release 1.1.2)
+top static drop                         at most 2.0% per rail           sign-off's IR check
+======================================  ==============================  ==========================
 
 Sample capture
 --------------
@@ -605,41 +729,66 @@ wins, as it did before.
 Clock tree
 ~~~~~~~~~~
 
-The ungated part of the lane tree keeps the arrival at the port registers that
-it has in release 1.0, and the gated branches are fitted around it. The tree
-builder balances the branches behind gates against the rest of the tree by
-itself, and it must not do so by moving the ungated tree later. The port
-registers' arrival is what the lane interfaces are timed from, so a later tree
-comes straight off the ``pe`` and trim margin (+43.2 ps at SS, run
-``checks-7``), and an earlier one off the sample setup margin (+20.1 ps at SS,
-+19.5 ps at FF). A gate takes 40 to 130 ps at SS for 6 to 23 fF of load, so
-its flops hang on a small subtree behind it, and the coefficient gates, each
-among the datapath columns of its own sub-converters, are leaf-level cells
-like the storage-word gates.
+A gate takes 40 to 130 ps at SS for 6 to 23 fF of load, so its flops hang on
+a small subtree behind it, and the coefficient gates, each among the
+datapath columns of its own sub-converters, are leaf-level cells like the
+storage-word gates. The tree builder balances these branches against the
+rest of the tree by itself. The small gated leaves (mostly 16 to 25 pins,
+where the 1.0.1 leaves drove about 40) gave the 1.1 tree half again as many
+leaf buffers and one more level above them (path depth 7 to 9, against 7),
+and every ungated register passes that level too (run ``insertion-1``).
 
-The gated flops are 39% of the tree's 7,026 sinks, so a gated set that arrives
-14 ps earlier than the rest on average moves the mean 5.5 ps earlier, and a
-late one moves it later by 0.39 of its bias. The capture flops sit 41.6 ps
-after the mean at SS (run ``signoff-lane-10``) against sign-off's 47 ps, so
-the mean may move at most about 5 ps earlier at SS, and FF is read the same
-way. A later mean must keep ``pe`` and the trim registers, whose offset the same report gives,
-within the 47 ps as well. Where the gated branches pull the mean, they get a
-delay buffer after the gate, which costs power only when the gate opens.
-Neither the ungated tree nor the capture flops are moved instead, because that
-costs port slack one for one.
+That level matters at the lane's output registers. The ``pe`` and trim
+registers (``pe``, ``trim_index``, ``trim_value`` and ``trim_valid``, 23
+flops on the free clock) launch outputs that are timed from the clock at the
+pin, so a later clock comes straight off their margin. In 1.1 they passed one
+more BUFx12 (+38.4 ps at SS), and flat ``pe`` fell from +77.0 to +52.6 ps.
+
+These registers therefore get a branch of their own. After the tree builder
+has built the lane tree, the flow takes their clock pins off their leaves and
+hangs them on leaf buffers fed one tree level higher, so they skip the level
+that the gated leaves added. Their flat clock arrival at SS should come back
+near 1.0.1's 243.7 ps, and flat ``pe`` and trims must reach their release
+target (Targets of release 1.2). The paths into these registers lose what the
+outputs gain. The worst of them, from ``partial_carry`` into ``pe[6]``, read
++56.1 ps at SS in the lane's sign-off of release 1.1.2 (run
+``release-1-1-2``). That leaves about +18 ps after a 38 ps earlier clock, and
+setup repair must keep it above the +10 ps target.
+
+Sign-off holds every port register within 47 ps (5% of the period) of the
+``lane_clk`` mean arrival, at SS and at FF. At 243.7 ps the moved registers
+would sit about 28 ps ahead of the 1.1 mean (271.5 ps flat at SS), inside
+that rule.
+
+The sample capture flops (``sample_fall`` and ``odd_fall``, on the falling
+edge, each leaf net with its extra ``capture_delay`` buffer) stay on the tree
+as they are. An earlier capture clock comes straight off the sample setup
+margin (+20.1 ps at SS and +19.5 ps at FF for the lane alone, run
+``checks-7``). Their offset from the mean must stay within the same 47 ps.
+It was 37.2 ps after the mean at SS in 1.1 (run ``release-1-1``), so the
+mean may move about 10 ps earlier at most.
+
+The gated flops are 39% of the tree's 7,026 sinks, so a gated set that
+arrives 14 ps earlier than the rest on average moves the mean 5.5 ps earlier,
+and a late one moves it later by 0.39 of its bias. Where the gated branches
+pull the mean towards the edge of either rule, they get a delay buffer after
+the gate, which costs power only when the gate opens. The capture flops are
+not moved instead, because that costs sample margin one for one.
 
 The tree is accepted when each of these holds after it is built, at SS and
 at FF:
 
 * sample setup and hold, and ``pe`` and trim setup and hold, from the clock
-  at the pin (``make flat-timing``, lane alone and block flat);
+  at the pin (``make flat-timing``, lane alone and block flat), with flat
+  ``pe`` and trims at their release target;
 * the offset from the mean arrival of ``sample_fall``, ``odd_fall``, ``pe``
   and the trim registers, listed before and after, within sign-off's 47 ps;
 * insertion at most 350 ps and skew at most 80 ps on the lane tree
   (``make check-clocks``), which reads every register behind a gate through
   the timer and fails on one with no clock arrival;
 * setup at SS of the paths from the coefficient and threshold registers into
-  the datapath, whose launch is now behind a gate.
+  the datapath, whose launch is now behind a gate, and of the paths into the
+  ``pe`` and trim registers, whose capture is now earlier.
 
 A storage word is read across the crossing at least two read cycles after
 its pointer is launched, and the path is bounded at 700 ps like every other
@@ -875,6 +1024,24 @@ each. The falling-edge flops stand at the head of their chains, ahead of the
 rising-edge flops, so that every shift moves each bit exactly one place. The
 partitions' chains are brought to the top's ports unchanged. Clock gates are
 ICG cells behind a wrapper, with their scan enable on ``scan_en``.
+
+Scan enable
+-----------
+
+The top's ``scan_en`` port buffer drives the SE pins of the top's own scan
+flops, the test enables of its clock gates and the four partitions'
+``scan_en`` pins. The net is constant in both timed modes, so only its slew,
+load and fanout matter. The flow builds it as a buffer tree of its own at
+placement, right after the port buffers and before the general repair. The
+loads are split by recursive bisection into groups of at most a set fanout,
+and a buffer at the centre of each group drives it. The buffers are then
+grouped the same way, and so on, until the port buffer drives a single group.
+The tree is built to the flow's slew margin of 15% below sign-off's limit of
+0.32 ns, that is at most 0.272 ns at SS on the flow's estimate, and
+sign-off's electrical check confirms it on its own extraction. On the layout
+trial of ``insertion-1`` the resizer's repair had left one BUFx2 driving 37 SE
+pins of the ``u_align`` history (net ``net10``), which sign-off read at
+0.33 ns although the flow had accepted it.
 
 Resets
 ======

@@ -7,8 +7,10 @@ by engineers who had no part in writing them. They worked concrete cases
 through it (areas, pin counts, timing budgets, clocks, power and the design's
 own hazards) and reported only faults that they could show. The first
 reading found R1 to R12 and a second reading found C1 to C6. A reading of
-the lane's clock gating for release 1.1 found G1 to G19. The design as
-specified in ``interface.rst`` and ``plan.rst`` carries every fix below.
+the lane's clock gating for release 1.1 found G1 to G19, and a reading of the
+clock trees of release 1.2 found T1 to T10. The design as specified in
+``interface.rst`` and ``plan.rst`` carries every fix below, except where a
+row says that the flow must still change.
 
 A run named ``test=NAME`` is a run of the testbench ``tb/rxdsp_tb.sv`` with
 that plusarg.
@@ -437,3 +439,212 @@ the check named must pass on the rebuilt lane before the finding is closed.
      - ``make lane-tests``, ``make xcheck``, the testbench's runs on the
        RTL, and after layout: sign-off's gate-level runs
        Result (release-1-1): sign-off's gate-level runs pass at the lane.
+
+Clock trees of release 1.2
+==========================
+
+The clock plan of release 1.2 (``plan.rst``, Tree structure and Clock tree)
+and the flow change that builds it had a reading of their own before the
+release build. Figures for "the first 1.2 lane" come from the lane as first
+built with the change (its tree step's log, its views, and a timing session
+on its routed netlist at SS and FF). The top had not yet been built with it, so the top's
+figures come from release 1.1.2 and from the layout trial of run
+``insertion-1``. Where a row says that the flow must change, the release
+build waits for that change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Outcome and fix
+     - Covered by
+   * - T1
+     - Flat shift hold at the top's chain outputs ``scan_out[64]`` to
+       ``scan_out[71]``. The pad is one minimum output delay for both
+       corners, and hold repair meets it at FF, where these paths are
+       fastest. In 1.1.2 the 120 ps pad left ``scan_out[68]`` at 565.3 ps
+       of the functional 700 ps bound at SS (+134.7 ps) and 266.9 ps at FF.
+       The path is then 2.12 times slower at SS than at FF, and 2.34 times
+       once the early and late derates are counted. The trial's flat gap
+       was about 238 ps at SS and 187 ps at FF (the 120 ps pad left -118
+       and -67 ps), so the derived pad comes to about 253 ps. The FF target
+       then grows by about 133 ps, which costs about 310 ps at SS and puts
+       the functional bound about 175 ps over. Even the smallest pad that
+       meets flat hold at FF (+72 ps at FF) costs about 170 ps at SS, and
+       the slack is only 134.7 ps. Hold repair does not break setup to meet
+       hold, so flat shift hold at FF is what will fail. No pad meets both
+       bounds.
+     - serious
+     - The flow must change. Each of the top's eight chains ends in a lockup
+       latch (the stitching's ``DLLx1``, as between domains), so
+       ``scan_out[64..71]`` changes on the falling edge of ``scan_clk``. That
+       gives about 5 ns of hold against any flat gap. Setup needs the
+       output by 7 ns after the rising edge to meet its 3 ns output delay,
+       which leaves more than 1 ns at SS. The pad (``shift_output_hold``) is
+       then dropped. If the pad is kept, the plan and the flow must agree
+       first. The plan derives the gap at SS and FF, applies the larger and
+       adds the 8 ps uncertainty. The flow derives it at SS alone and adds
+       15 ps, which is right about the uncertainty, since both checks apply
+       it. FF is the corner that sets the buffers, though, so the pad must
+       come from the FF gap.
+     - ``release-1-2``: ``make flat-timing`` shift hold at SS and FF
+       against the +5 ps target, the functional bound on ``scan_out`` at
+       SS, and ``make scan-shift`` through all 72 chains. No run has
+       covered it yet.
+   * - T2
+     - The port-register rule at the lane, with ``pe`` and the trims on
+       their own branch. On the first 1.2 lane the 23 registers arrive 48.9 to
+       55.2 ps ahead of the ``lane_clk`` mean at SS (mean 247.9 ps, midway
+       between early and late from the partition pin, as sign-off counts
+       it). The rule allows 47.05 ps. They are now the earliest sinks of
+       the tree (earliest 192.7 ps). At FF they lie 26.8 to 32.0 ps ahead.
+       The step hangs each twin on the net above the leaf's parent, which
+       in this tree is itself a leaf net (``clknet_leaf_3``, ``_4`` and
+       ``_6``). The registers therefore skip more than the one level that
+       the plan counted. The plan's estimate of 28 ps ahead compared flat
+       late arrivals with the 1.1 flat mean, which sign-off does not use.
+     - serious
+     - The flow must change. The step picks the net for each twin by
+       arrival, not by tree level: the earliest net that keeps every moved
+       register within 40 ps ahead of the mean at SS (7 ps of room for
+       extraction). It then measures all 23 at SS and FF and fails the
+       stage when any lies more than 40 ps from the mean. In 1.1 these
+       registers sat about 10 ps after the mean, so at 40 ps ahead their
+       clock is still about 50 ps earlier, and flat ``pe`` should come to
+       about +100 ps against its +70 ps target (an estimate). The sample
+       capture flops hold on that lane at +30.0 to +37.5 ps at SS and +9.4
+       to +17.2 ps at FF.
+     - ``release-1-2``: sign-off's clocks check of the lane (port skew at
+       SS and FF) and ``make flat-timing`` (``pe`` target at SS)
+   * - T3
+     - Power goals. ``scan_en`` is 0 throughout the workload, so the 546
+       scan enable buffers of the lane (``BUFx6f`` in RVT, about 0.41 nW
+       of leakage each at TT) cost 0.2 uW. The four ``pe`` and trim twins
+       (``BUFx12`` in LVT, about 3.1 uW each at 1.0625 GHz from 2.3 fJ of
+       internal energy and 0.6 fJ of input pin a cycle) cost 0.013 mW. The
+       four balance buffers, now on ``scan_clk``, no longer switch in the
+       functional mode and save as much. That lane's tree is the larger
+       cost. The tree builder put skew on purpose into it (its log) and
+       built 471 buffers with 411 leaves and 12,697 um of wire, where 1.1.2
+       had 284, 257 and 12,291 um. The extra 187 buffers at 3.1 uW come to
+       0.58 mW if none is behind a gate, plus about 0.04 mW of wire. The
+       lane's room under its 22.9 mW goal is 0.47 mW.
+     - minor
+     - No fix for the new buffers. The release record gives lane power by
+       group (clock tree and the rest) against 1.1.2. If the lane misses
+       22.9 mW, the lane tree is built again with its 1.1 leaf size and
+       without skew on purpose.
+     - ``release-1-2``: sign-off's power at both levels on the workload,
+       against the goals (lane 22.9 mW, block 170 mW)
+   * - T4
+     - Scan enable trees below the limit. The plan builds the trees to
+       0.272 ns at SS, but the step only groups by count (at most 24,
+       ``BUFx6f``) and never reads a slew. In the first 1.2 lane, 7,402 loads
+       (7,355 scan flops and 47 clock gate test enables) gave 512, 32 and
+       2 buffers, about 15 loads each. Nothing fails when a tree net is
+       over 0.272 ns. The tree buffers are held from later repair, so
+       repair cannot size a weak one up, while it may still add its own
+       buffers on their nets. At the top the port buffer drives the last
+       group of about 15 tree buffers spread across the whole top, where
+       the wires are longest. The partitions' ``scan_en`` pins and the top's
+       clock gates are loads like any other, and a load behind an odd
+       number of inverters stops the step, as it should.
+     - minor
+     - The flow must change. After the tree, the step reports the worst
+       slew of every tree net at SS and fails above 0.272 ns. The stage
+       report after routing lists the same nets on extracted parasitics.
+       That lane's final electrical report is empty, so the lane passes
+       at the flow's estimate. The 39 ``u_align`` pins of the trial are
+       judged again on the top.
+     - ``release-1-2``: sign-off's electrical check (slew in both modes at
+       SS) at both levels, and the flow's stage reports
+   * - T5
+     - Shift hold between the partitions' trees and the top's own registers,
+       flat. The partitions keep their shift arrival (root feed, then
+       465.3 ps at SS from their ``scan_clk`` pin on the first 1.2 lane), while the top's
+       own registers come about 142 ps earlier. Paths from the top into a
+       partition's core registers (323 endpoints) need that much more hold
+       delay. Paths the other way gain it.
+     - none
+     - Holds. The top's shift hold repair sees these paths through the
+       view's ``scan_clk`` arcs. On the trial, capture (the same trees)
+       read +39.5 ps at SS and +21.2 ps at FF for them, and the top's
+       sign-off hold was +10.0 ps. The cost is hold buffers on the
+       coefficient paths, which the lane's 613 ps input budget bounds, so
+       flat functional setup must be shown too.
+     - ``release-1-2``: ``make flat-timing`` shift hold and functional
+       setup at SS and FF, ``make capture-timing``
+   * - T6
+     - The crossings bounded with ``-ignore_clock_latency`` while the core
+       tree moves about 120 ps earlier against the lane tree.
+     - none
+     - Holds. The bounds leave out both trees, and the two clocks are
+       asynchronous with wandering phase, so a fixed shift is one more phase
+       that the design already takes. A storage word and its pointer launch
+       on the same tree and are captured on the other, so the read two
+       cycles after the pointer is unchanged. In shift and capture the
+       balance chain still counts. Sign-off's crossing check is structural.
+     - ``release-1-2``: sign-off's crossings check, ``make capture-timing``
+       and ``test=wander``
+   * - T7
+     - The 24 Gray buses, whose core side moves earlier against the lane
+       side.
+     - none
+     - Holds. Spread is taken among the bits of one bus, which launch from
+       one tree and are captured on the other, so a whole tree moving
+       shifts every bit alike. Without the chain the shared clock path is
+       shorter, which takes as much off the raw spread as off the common
+       path credit. 1.1 read 69.1 ps of spread and 291.7 ps of path at
+       most. The trial did not run the check.
+     - ``release-1-2``: ``make check-gray``
+   * - T8
+     - Capture timing under the tester rule.
+     - none
+     - Holds on the trial. Setup +1.637 ns at SS and +1.800 ns at FF, hold
+       +25.5 ps and +9.5 ps. The chain stays in capture, since
+       ``scan_mode`` is 1 there, and ``scan_en`` is a constant in that
+       check, so its deeper tree does not enter. The +5 ps hold target in
+       this mode is T10.
+     - ``release-1-2``: ``make capture-timing`` before and after
+   * - T9
+     - The lane view's clock arcs at the top. The top's tree builder
+       balances against the partition pin plus the view's
+       ``max_clock_tree_path`` on ``core_clk``.
+     - none
+     - Holds. On the first 1.2 lane that arc reads 156.3 ps at SS at the smallest input
+       slew (267.1 ps in 1.1.2), so the top's own registers are held
+       111 ps less. The arc is the latest core sink, not the mean, but the
+       lane's core tree spreads only 6.7 ps. It rises to 207.9 ps at the
+       largest slew, so the trunk's slew at the pin moves the top's aim. In
+       shift mode the partitions' ``core_clk`` pins carry ``scan_clk`` through
+       the top's tree, and the view's functional arcs time them there as
+       well. That capture is earlier than the real one through the
+       ``scan_clk`` pin, which only adds a looser hold check. The top's
+       ``clock_max_skew`` goes from 40 to 60 ps, above the 47 ps
+       port-register rule. 1.1.2's top read 7.8 ps there, so the record
+       gives that figure again.
+     - ``release-1-2``: ``make check-clocks`` (flat insertion and each
+       lane's core tree against their targets), sign-off's clocks check of
+       the top, and ``insertion-2`` for the trunk's depth and ``u_hist``
+   * - T10
+     - Targets that no check holds. Setup +10 ps and hold +5 ps are
+       targets in every mode. Sign-off times only the functional and shift
+       modes, and so does ``make flat-timing``, while ``make
+       capture-timing`` fails only below zero (the trial's capture hold was
+       +9.5 ps at FF). The issue's targets also keep the outlines, pin
+       order and bump rule of 1.1, which the plan's table leaves out and
+       no check compares with 1.1. The remaining rows are held: the clock
+       targets by ``make check-clocks``, ``pe`` and flat setup and hold by
+       ``make flat-timing``, and power, drop, setup and hold at each level
+       by sign-off's goals.
+     - minor
+     - ``make capture-timing`` gets the same target columns and a pending
+       row with a bad case, or the plan says that the margin targets cover
+       the functional and shift modes. The table gets a row for the
+       outlines, pin order and bump rule, held by the floorplan check and
+       ``make check-bumps``, and the release record shows that the floorplan
+       settings and ``pins/`` did not change since 1.1.2.
+     - ``release-1-2`` (capture-timing, check-bumps, floorplan check)

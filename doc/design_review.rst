@@ -8,7 +8,7 @@ through it (areas, pin counts, timing budgets, clocks, power and the design's
 own hazards) and reported only faults that they could show. The first
 reading found R1 to R12 and a second reading found C1 to C6. A reading of
 the lane's clock gating for release 1.1 found G1 to G19, and a reading of the
-clock trees of release 1.2 found T1 to T10. The design as specified in
+clock trees of release 1.2 found T1 to T11. The design as specified in
 ``interface.rst`` and ``plan.rst`` carries every fix below, except where a
 row says that the flow must still change.
 
@@ -475,8 +475,13 @@ build waits for that change.
        the functional bound about 175 ps over. Even the smallest pad that
        meets flat hold at FF (+72 ps at FF) costs about 170 ps at SS, and
        the slack is only 134.7 ps. Hold repair does not break setup to meet
-       hold, so flat shift hold at FF is what will fail. No pad meets both
-       bounds.
+       hold, so no pad meets both bounds. The first 1.2 top confirms it.
+       Its clock tree step read a gap of 355.4 ps (partition pins at 235.4
+       to 305.0 ps, their registers 465.3 ps past them, the top's own mean
+       323.4 ps) and held the eight outputs 370 ps. Hold repair gave up
+       with ``scan_out[69]`` at -316.6 ps and the others at -114 to
+       -295 ps, while its moves took the top's worst setup from +32.5 to
+       +0.1 ps.
      - serious
      - The flow must change. Each of the top's eight chains ends in a lockup
        latch (the stitching's ``DLLx1``, as between domains), so
@@ -576,7 +581,9 @@ build waits for that change.
        coefficient paths, which the lane's 613 ps input budget bounds, so
        flat functional setup must be shown too.
      - ``release-1-2``: ``make flat-timing`` shift hold and functional
-       setup at SS and FF, ``make capture-timing``
+       setup at SS and FF, ``make capture-timing``. The first 1.2 top's
+       clock tree step left 614 hold endpoints, so this row is not yet
+       confirmed on the new layout.
    * - T6
      - The crossings bounded with ``-ignore_clock_latency`` while the core
        tree moves about 120 ps earlier against the lane tree.
@@ -648,3 +655,19 @@ build waits for that change.
        ``make check-bumps``, and the release record shows that the floorplan
        settings and ``pins/`` did not change since 1.1.2.
      - ``release-1-2`` (capture-timing, check-bumps, floorplan check)
+   * - T11
+     - Found in passing on the first 1.2 top. The top's tree came out with
+       239.1 to 412.3 ps of latency (173.2 ps of skew, on purpose against
+       the partition pins), and after the clock tree step the SRAM write
+       data of ``u_lms`` (``back_data`` into ``g_ram[1]`` and ``g_ram[3]``)
+       missed functional hold by up to 94.1 ps. Hold repair reported that
+       the rows were too packed where its cells were wanted.
+     - serious
+     - Open, cause not yet traced. The SRAM clock pins are hung on the
+       nearest leaf after the tree is built, with a buffer of their own. A
+       likely cause is that with skew on purpose the nearest leaf no
+       longer arrives with the ``back_data`` registers. If so, the step
+       must pick the leaf by arrival as well as distance. Later stages may
+       repair the paths, but the release does not rely on that.
+     - ``insertion-2``, and ``release-1-2``: sign-off's hold at FF on the
+       top

@@ -447,8 +447,9 @@ The clock plan of release 1.2 (``plan.rst``, Tree structure and Clock tree)
 and the flow change that builds it had a reading of their own before the
 release build. Figures for "the first 1.2 lane" come from the lane as first
 built with the change (its tree step's log, its views, and a timing session
-on its routed netlist at SS and FF). The top had not yet been built with it, so the top's
-figures come from release 1.1.2 and from the layout trial of run
+on its routed netlist at SS and FF). The first 1.2 top had reached its
+clock tree step, whose log gives figures to T1 and T11. The other figures of
+the top come from release 1.1.2 and from the layout trial of run
 ``insertion-1``. Where a row says that the flow must change, the release
 build waits for that change.
 

@@ -267,10 +267,9 @@ foreach clock [all_clocks] {
 # output registers a level up
 # The gated leaves add a level to the tree, and the output registers would pass it too and
 # lose its delay off their budget. Each leaf that drives them gets a twin beside it, fed from
-# the net above its parent, which takes them over. A level can be worth 40 to 60 ps, more
-# than sign-off's 47 ps from the mean allows, so the twin is the strongest buffer that keeps
-# its registers within $early_output_lead of the mean at SS and FF, or else stays on the
-# leaf's own net.
+# a tree net nearby. A whole level is worth 50 to 60 ps here, more than sign-off's 47 ps from
+# the mean allow, so the net and the twin's size are those that bring the registers nearest to
+# $early_output_lead ps ahead of the mean, tried in place on the nets that promise most.
 if {[info exists early_outputs]} {
   proc output_register {net} {
     while {$net ne "NULL"} {
@@ -304,6 +303,27 @@ if {[info exists early_outputs]} {
     }
     return $lead
   }
+  # The twin on a net, through a delay buffer of the first cell where two are named.
+  proc twin_branch {twin net cells} {
+    set input [$twin findITerm A]
+    set feed [$input getNet]
+    set driver [net_driver $feed]
+    if {$driver ne "" && [string match output_delay* [$driver getName]]} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $feed
+    }
+    $input disconnect
+    $input connect $net
+    replace_cell $twin [lindex $cells end]
+    if {[llength $cells] > 1} {
+      lassign [$twin getLocation] x y
+      insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins [$twin getName]/A] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name output_delay -net_name output_delay
+    }
+    estimate_parasitics -placement
+    return $twin
+  }
+
   set branch_pins [dict create]
   foreach port [get_ports $early_outputs] {
     set register [output_register [[$block findBTerm [get_name $port]] getNet]]
@@ -317,35 +337,46 @@ if {[info exists early_outputs]} {
     if {![regexp {^BUF} [[$leaf getMaster] getName]] || $parent eq "" || ![regexp {^BUF} [[$parent getMaster] getName]]} {
       error "[$leaf_net getName]: no leaf and parent buffer above [lindex [dict keys $registers] 0]"
     }
-    set upper_net [[$parent findITerm A] getNet]
     set pins [lmap name [dict keys $registers] { get_pins $name/CLK }]
     lassign [$leaf getLocation] leaf_x leaf_y
+    set parent_arrival [latency [get_pins [$parent getName]/Y] SS]
+    set register_arrival [tcl::mathfunc::min {*}[lmap pin $pins { latency $pin SS }]]
+    set target [expr {$output_means(SS) - $early_output_lead}]
+    set head [tree_head $leaf]
+    set candidates {}
+    foreach inst [$block getInsts] {
+      if {![regexp {^BUF} [[$inst getMaster] getName]] || $inst eq $leaf || $inst eq $parent} { continue }
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || ![string match clknet_* [$net getName]]} { continue }
+      lassign [$inst getLocation] x y
+      if {abs($x - $leaf_x) + abs($y - $leaf_y) > $early_output_reach * 1000 || [tree_head $inst] ne $head} { continue }
+      set estimate [expr {[latency [get_pins [$inst getName]/Y] SS] + $register_arrival - $parent_arrival}]
+      lappend candidates [list [expr {abs($estimate - $target)}] [$net getName] $net]
+    }
     insert_buffer -buffer_cell $clock_buffer -load_pins $pins -location [list [expr {$leaf_x / 1000.0}] [expr {$leaf_y / 1000.0}]] \
       -buffer_name output_branch -net_name output_branch
     set twin [net_driver [[[$block findInst [lindex [dict keys $registers] 0]] findITerm CLK] getNet]]
-    set input [$twin findITerm A]
-    $input disconnect
-    $input connect $upper_net
-    set chosen ""
-    foreach cell $early_output_buffers {
-      replace_cell $twin $cell
-      estimate_parasitics -placement
-      set lead [earliest $pins]
-      if {$lead <= $early_output_lead} {
-        set chosen $cell
-        break
+
+    # The estimates rank the nets, and the best few are tried in place.
+    set best $leaf_net
+    set best_error Inf
+    set best_cells $clock_buffer
+    foreach candidate [lrange [lsort -real -index 0 [lsort -index 1 $candidates]] 0 $early_output_trials-1] {
+      set net [lindex $candidate 2]
+      foreach cells $early_output_buffers {
+        set twin [twin_branch $twin $net $cells]
+        set lead [earliest $pins]
+        if {$lead <= $early_output_lead + 15 && abs($lead - $early_output_lead) < $best_error} {
+          set best $net
+          set best_cells $cells
+          set best_error [expr {abs($lead - $early_output_lead)}]
+        }
       }
     }
-    if {$chosen eq ""} {
-      $input disconnect
-      $input connect $leaf_net
-      replace_cell $twin $clock_buffer
-      estimate_parasitics -placement
-      set chosen "$clock_buffer on [$leaf_net getName]"
-      set lead [earliest $pins]
-    }
-    puts [format "%d output registers of %s moved to %s (%s), at most %.1f ps ahead of the mean" \
-      [llength $pins] [$leaf_net getName] [$twin getName] $chosen $lead]
+    set twin [twin_branch $twin $best $best_cells]
+    set branch "[$best getName] through [join $best_cells { and }]"
+    puts [format "%d output registers of %s moved to %s on %s, at most %.1f ps ahead of the mean" \
+      [llength $pins] [$leaf_net getName] [$twin getName] $branch [earliest $pins]]
   }
 }
 

@@ -61,8 +61,10 @@ set clock_balance_step 25
 # 47 ps of the mean. The sample capture flops stay on the tree, because an earlier capture
 # clock comes off the sample setup margin.
 set early_outputs {pe* trim_valid trim_index* trim_value*}
-set early_output_lead 35
-set early_output_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L}
+set early_output_lead 25
+set early_output_reach 40
+set early_output_trials 8
+set early_output_buffers {BUFx12_ASAP7_75t_L BUFx4f_ASAP7_75t_R BUFx2_ASAP7_75t_R {BUFx2_ASAP7_75t_R BUFx12_ASAP7_75t_L}}
 
 # timing repair
 # With the core tree off the balance chain, placement and repair around the new trees left an

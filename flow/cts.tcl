@@ -64,6 +64,26 @@ if {[info exists partition_root_pins]} {
 }
 puts "[llength $root_pins] partition pins held off the tree"
 
+# a root mux of their own
+# In shift mode the top's own registers are balanced against the partitions' registers by
+# buffers on their mux's scan_clk input. The partitions' pins take the same clock from a
+# copy of the mux, so that those buffers do not delay them as well.
+if {[llength $root_pins] && [info exists partition_root_mux] && $partition_root_mux} {
+  set own_mux [lindex $root_pins 0 1]
+  set feed_mux [odb::dbInst_create $block [$own_mux getMaster] [$own_mux getName]_partitions]
+  foreach iterm [$own_mux getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isOutputSignal] || [$net isSpecial]} { continue }
+    [$feed_mux findITerm [[$iterm getMTerm] getName]] connect $net
+  }
+  [$feed_mux findITerm Y] connect [odb::dbNet_create $block partition_scan_clk]
+  lassign [$own_mux getLocation] x y
+  $feed_mux setLocation $x [expr {$y + 4 * 270}]
+  $feed_mux setPlacementStatus PLACED
+  set root_pins [lmap item $root_pins { list [lindex $item 0] $feed_mux }]
+  puts "partition pins fed from [$feed_mux getName]"
+}
+
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
   -max_skew $clock_max_skew -no_gate_clones -apply_ndr half
 
@@ -290,16 +310,11 @@ if {[info exists early_outputs]} {
     }
     return ""
   }
-  proc latency {pin scene} {
-    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
-    if {![regexp {\(\S+ \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} { error "no clock arrival at $pin in $scene" }
-    return [expr {($early + $late) / 2}]
-  }
   foreach scene {SS FF} { set output_means($scene) [mean_clock_arrival $pin_clock $scene] }
   proc earliest {pins} {
     set lead 0
     foreach scene {SS FF} {
-      foreach pin $pins { set lead [expr {max($lead, $::output_means($scene) - [latency $pin $scene])}] }
+      foreach pin $pins { set lead [expr {max($lead, $::output_means($scene) - [scene_latency $pin $scene $::pin_clock])}] }
     }
     return $lead
   }
@@ -339,8 +354,8 @@ if {[info exists early_outputs]} {
     }
     set pins [lmap name [dict keys $registers] { get_pins $name/CLK }]
     lassign [$leaf getLocation] leaf_x leaf_y
-    set parent_arrival [latency [get_pins [$parent getName]/Y] SS]
-    set register_arrival [tcl::mathfunc::min {*}[lmap pin $pins { latency $pin SS }]]
+    set parent_arrival [scene_latency [get_pins [$parent getName]/Y] SS $pin_clock]
+    set register_arrival [tcl::mathfunc::min {*}[lmap pin $pins { scene_latency $pin SS $pin_clock }]]
     set target [expr {$output_means(SS) - $early_output_lead}]
     set head [tree_head $leaf]
     set candidates {}
@@ -350,7 +365,7 @@ if {[info exists early_outputs]} {
       if {$net eq "NULL" || ![string match clknet_* [$net getName]]} { continue }
       lassign [$inst getLocation] x y
       if {abs($x - $leaf_x) + abs($y - $leaf_y) > $early_output_reach * 1000 || [tree_head $inst] ne $head} { continue }
-      set estimate [expr {[latency [get_pins [$inst getName]/Y] SS] + $register_arrival - $parent_arrival}]
+      set estimate [expr {[scene_latency [get_pins [$inst getName]/Y] SS $pin_clock] + $register_arrival - $parent_arrival}]
       lappend candidates [list [expr {abs($estimate - $target)}] [$net getName] $net]
     }
     insert_buffer -buffer_cell $clock_buffer -load_pins $pins -location [list [expr {$leaf_x / 1000.0}] [expr {$leaf_y / 1000.0}]] \
@@ -421,6 +436,46 @@ repair_design -case_ports -slew_margin $slew_margin -cap_margin $slew_margin -ma
 repair_timing -setup -setup_margin $setup_margin
 read_shift_mode $::env(SHIFT_SDC_FILE)
 estimate_parasitics -placement
+
+# the top's own registers balanced for shift mode
+# A partition's registers take scan_clk at its pin's arrival plus its own mean, which its
+# view step wrote. Buffers go on the scan_clk input of the top's own mux until the top's
+# own mean meets the partitions' mean.
+if {[info exists feed_mux]} {
+  set_mode shift
+  set total 0.0
+  set count 0
+  foreach lib $::env(MACRO_LIBS) {
+    if {![regexp {^(.*/(\w+))\.SS\.lib$} $lib -> stem partition_name]} { continue }
+    set file [open [need_file $stem.SS.shift.arrival]]
+    set line [lsearch -inline -index 0 [split [string trim [read $file]] \n] scan_clk]
+    close $file
+    if {[llength $line] != 3} { error "no scan_clk line in $stem.SS.shift.arrival" }
+    lassign $line -> partition_mean registers
+    foreach inst [get_cells -filter "ref_name == $partition_name"] {
+      set pin [get_pins [get_full_name $inst]/scan_clk]
+      set total [expr {$total + $registers * ([scene_latency $pin shift_SS scan_clk] + $partition_mean)}]
+      incr count $registers
+    }
+  }
+  if {!$count} { error "no partition found for the shift balance" }
+  set partitions [expr {$total / $count}]
+  set own [::clock_arrival::mean [dict get [::clock_arrival::sinks scan_clk] shift_SS]]
+  puts [format "shift mode: partitions' registers %.1f ps, the top's own %.1f ps" $partitions $own]
+  set added 0
+  unset_dont_touch [get_cells [$own_mux getName]]
+  while {$own < $partitions - $clock_balance_step / 2.0 && $added < 24} {
+    insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [$own_mux getName]/B1] \
+      -buffer_name scan_clk_balance -net_name scan_clk_balance
+    estimate_parasitics -placement
+    set own [::clock_arrival::mean [dict get [::clock_arrival::sinks scan_clk] shift_SS]]
+    incr added
+  }
+  set_dont_touch [get_cells [$own_mux getName]]
+  puts [format "shift mode: %d buffers on [$own_mux getName]/B1, the top's own registers at %.1f ps" $added $own]
+  set_mode func
+}
+
 hold_free_nets
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

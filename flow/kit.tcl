@@ -68,6 +68,21 @@ proc read_shift_mode {sdc} {
   set_mode func
 }
 
+# A file that a step reads, or a stop where it is missing.
+proc need_file {path} {
+  if {![file readable $path]} { error "missing input $path" }
+  return $path
+}
+
+# The arrival of a clock's rising edge at a pin in one scene, midway between early and late.
+proc scene_latency {pin scene clock} {
+  with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+  if {![regexp "\\($clock \\^\\) r (-?\[\\d.\]+):(-?\[\\d.\]+)" $text -> early late]} {
+    error "no $clock arrival at [get_full_name $pin] in $scene"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
 # timing and size figures of a saved stage
 proc report_stage {report} {
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report.max.rpt

@@ -136,6 +136,10 @@ set clock_balance_step 25
 # trunk and branches with buffers at most 60 um apart.
 set partition_root_pins {scan_clk}
 set root_pin_step 60
+# Without the lane's balance chain in its functional core tree, the top's own registers take
+# scan_clk some 350 ps before the partitions' registers. They are balanced in shift mode on a
+# root mux of their own, and the partitions' pins keep a copy of it.
+set partition_root_mux 1
 
 # timing repair
 # With the top's tree following the shorter lane view, the functional bound of the static scan

@@ -30,3 +30,14 @@ write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN
 if {$corner eq "SS" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN).lef
 }
+
+# The partition's own mean arrival and register count in each mode, against which the top
+# balances its own registers for shift mode.
+if {$::clock_tree_built} {
+  set arrivals [open $views/$::env(DESIGN).$corner.$mode.arrival w]
+  foreach clock [all_clocks] {
+    set count [llength [all_registers -clock $clock -edge_triggered -clock_pins]]
+    puts $arrivals [format "%s %.2f %d" [get_name $clock] [mean_clock_arrival [get_name $clock]] $count]
+  }
+  close $arrivals
+}

@@ -79,7 +79,7 @@ MACRO_LEFS_rxdsp := $(LANE_VIEWS)/rxdsp_lane.lef $(TPRAM_VIEWS)/tpram_64x64.lef 
 MACRO_LIBS_rxdsp := $(LANE_VIEWS)/rxdsp_lane.SS.lib $(TPRAM_VIEWS)/tpram_64x64.lib $(PLATFORM)/lib/NLDM/fakeram7_256x32.lib
 # from the clock tree on, hold is repaired at FF too
 CORNER_LIBS_rxdsp_lane := $(MACRO_LIBS_rxdsp_lane)
-CORNER_LIBS_rxdsp := $(MACRO_LIBS_rxdsp) $(LANE_VIEWS)/rxdsp_lane.FF.lib $(LANE_VIEWS)/rxdsp_lane.SS.shift.arrival
+CORNER_LIBS_rxdsp := $(MACRO_LIBS_rxdsp) $(LANE_VIEWS)/rxdsp_lane.FF.lib $(LANE_VIEWS)/rxdsp_lane.SS.shift.arrival $(LANE_VIEWS)/rxdsp_lane.FF.shift.arrival
 
 # layouts merged into each level's GDS; the SRAMs have none and stay as their LEF views
 KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -170,7 +170,7 @@ $(BUILD)/$(1)/6_final.png: $(BUILD)/$(1)/layout_picture.inputs
 
 # Each corner's view holds both modes: the shift view's scan_clk arcs are joined to the
 # functional one, so that the top's shift mode sees the chains.
-$(foreach view,lef SS.lib FF.lib TT.lib SS.shift.arrival,$(BUILD)/$(1)/views/$(1).$(view)) &: $(BUILD)/$(1)/views.inputs
+$(foreach view,lef SS.lib FF.lib TT.lib SS.shift.arrival FF.shift.arrival,$(BUILD)/$(1)/views/$(1).$(view)) &: $(BUILD)/$(1)/views.inputs
 	for corner in SS FF TT; do \
 	  for mode in func shift; do \
 	    $(call stage_env,$(1)) CORNER=$$$$corner MODE=$$$$mode SDC_FILE=$(CURDIR)/constraints/$(1).$$$$mode.views.sdc \

@@ -439,40 +439,62 @@ estimate_parasitics -placement
 
 # the top's own registers balanced for shift mode
 # A partition's registers take scan_clk at its pin's arrival plus its own mean, which its
-# view step wrote. Buffers go on the scan_clk input of the top's own mux until the top's
-# own mean meets the partitions' mean.
+# view step wrote. Buffers go on the scan_clk input of the top's own mux while the top's own
+# mean stays at or before the partitions' at SS and at FF: later, the chain inputs would
+# lose hold against the block's mean, which the partitions' registers set.
 if {[info exists feed_mux]} {
   set_mode shift
-  set total 0.0
-  set count 0
-  foreach lib $::env(MACRO_LIBS) {
-    if {![regexp {^(.*/(\w+))\.SS\.lib$} $lib -> stem partition_name]} { continue }
-    set file [open [need_file $stem.SS.shift.arrival]]
-    set line [lsearch -inline -index 0 [split [string trim [read $file]] \n] scan_clk]
-    close $file
-    if {[llength $line] != 3} { error "no scan_clk line in $stem.SS.shift.arrival" }
-    lassign $line -> partition_mean registers
-    foreach inst [get_cells -filter "ref_name == $partition_name"] {
-      set pin [get_pins [get_full_name $inst]/scan_clk]
-      set total [expr {$total + $registers * ([scene_latency $pin shift_SS scan_clk] + $partition_mean)}]
-      incr count $registers
+  foreach corner {SS FF} {
+    set total 0.0
+    set count 0
+    foreach lib $::env(MACRO_LIBS) {
+      if {![regexp {^(.*/(\w+))\.SS\.lib$} $lib -> stem partition_name]} { continue }
+      set file [open [need_file $stem.$corner.shift.arrival]]
+      set line [lsearch -inline -index 0 [split [string trim [read $file]] \n] scan_clk]
+      close $file
+      if {[llength $line] != 3} { error "no scan_clk line in $stem.$corner.shift.arrival" }
+      lassign $line -> partition_mean registers
+      foreach inst [get_cells -filter "ref_name == $partition_name"] {
+        set pin [get_pins [get_full_name $inst]/scan_clk]
+        set total [expr {$total + $registers * ([scene_latency $pin shift_$corner scan_clk] + $partition_mean)}]
+        incr count $registers
+      }
     }
+    if {!$count} { error "no partition found for the shift balance" }
+    set partitions($corner) [expr {$total / $count}]
   }
-  if {!$count} { error "no partition found for the shift balance" }
-  set partitions [expr {$total / $count}]
-  set own [::clock_arrival::mean [dict get [::clock_arrival::sinks scan_clk] shift_SS]]
-  puts [format "shift mode: partitions' registers %.1f ps, the top's own %.1f ps" $partitions $own]
+  proc own_means {} {
+    set sinks [::clock_arrival::sinks scan_clk]
+    return [list [::clock_arrival::mean [dict get $sinks shift_SS]] [::clock_arrival::mean [dict get $sinks shift_FF]]]
+  }
+  lassign [own_means] own_ss own_ff
+  puts [format "shift mode: partitions' registers %.1f / %.1f ps, the top's own %.1f / %.1f ps (SS / FF)" \
+    $partitions(SS) $partitions(FF) $own_ss $own_ff]
   set added 0
+  set scan_pin [get_pins [$own_mux getName]/B1]
   unset_dont_touch [get_cells [$own_mux getName]]
-  while {$own < $partitions - $clock_balance_step / 2.0 && $added < 24} {
-    insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [$own_mux getName]/B1] \
-      -buffer_name scan_clk_balance -net_name scan_clk_balance
+  while {$added < 24} {
+    insert_buffer -buffer_cell $clock_buffer -load_pins $scan_pin -buffer_name scan_clk_balance -net_name scan_clk_balance
     estimate_parasitics -placement
-    set own [::clock_arrival::mean [dict get [::clock_arrival::sinks scan_clk] shift_SS]]
+    lassign [own_means] next_ss next_ff
+    if {$next_ss > $partitions(SS) || $next_ff > $partitions(FF)} {
+      set iterm [$own_mux findITerm B1]
+      set buffer [[lindex [lmap item [[$iterm getNet] getITerms] { if {[$item isOutputSignal]} { set item } else { continue } }] 0] getInst]
+      set input_net [[$buffer findITerm A] getNet]
+      set output_net [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $input_net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output_net
+      estimate_parasitics -placement
+      break
+    }
+    set own_ss $next_ss
+    set own_ff $next_ff
     incr added
   }
   set_dont_touch [get_cells [$own_mux getName]]
-  puts [format "shift mode: %d buffers on [$own_mux getName]/B1, the top's own registers at %.1f ps" $added $own]
+  puts [format "shift mode: %d buffers on [$own_mux getName]/B1, the top's own registers at %.1f / %.1f ps" $added $own_ss $own_ff]
   set_mode func
 }
 

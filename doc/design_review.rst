@@ -8,7 +8,8 @@ through it (areas, pin counts, timing budgets, clocks, power and the design's
 own hazards) and reported only faults that they could show. The first
 reading found R1 to R12 and a second reading found C1 to C6. A reading of
 the lane's clock gating for release 1.1 found G1 to G19, and a reading of the
-clock trees of release 1.2 found T1 to T11. The design as specified in
+clock trees of release 1.2 found T1 to T11, to which the layouts of 1.2
+added T12. The design as specified in
 ``interface.rst`` and ``plan.rst`` carries every fix below, except where a
 row says that the flow must still change.
 
@@ -447,11 +448,13 @@ The clock plan of release 1.2 (``plan.rst``, Tree structure and Clock tree)
 and the flow change that builds it had a reading of their own before the
 release build. Figures for "the first 1.2 lane" come from the lane as first
 built with the change (its tree step's log, its views, and a timing session
-on its routed netlist at SS and FF). The first 1.2 top had reached its
-clock tree step, whose log gives figures to T1 and T11. The other figures of
-the top come from release 1.1.2 and from the layout trial of run
-``insertion-1``. Where a row says that the flow must change, the release
-build waits for that change.
+on its routed netlist at SS and FF). Three layouts of the top followed.
+Layout-1, the first 1.2 top, reached its clock tree step, whose log gives
+figures to T1 and T11. Layout-2 had the lockup latches and no shift balance
+at the top, and was checked flat and through sign-off's slack, electrical
+and clocks checks at the top. Layout-3 is the flow as the plan now gives it,
+and its figures here come from its build logs. The other figures of the top
+come from release 1.1.2 and from the layout trial of run ``insertion-1``.
 
 .. list-table::
    :header-rows: 1
@@ -464,65 +467,45 @@ build waits for that change.
      - Covered by
    * - T1
      - Flat shift hold at the top's chain outputs ``scan_out[64]`` to
-       ``scan_out[71]``. The pad is one minimum output delay for both
-       corners, and hold repair meets it at FF, where these paths are
-       fastest. In 1.1.2 the 120 ps pad left ``scan_out[68]`` at 565.3 ps
-       of the functional 700 ps bound at SS (+134.7 ps) and 266.9 ps at FF.
-       The path is then 2.12 times slower at SS than at FF, and 2.34 times
-       once the early and late derates are counted. The trial's flat gap
-       was about 238 ps at SS and 187 ps at FF (the 120 ps pad left -118
-       and -67 ps), so the derived pad comes to about 253 ps. The FF target
-       then grows by about 133 ps, which costs about 310 ps at SS and puts
-       the functional bound about 175 ps over. Even the smallest pad that
-       meets flat hold at FF (+72 ps at FF) costs about 170 ps at SS, and
-       the slack is only 134.7 ps. Hold repair does not break setup to meet
-       hold, so no pad meets both bounds. The first 1.2 top confirms it.
-       Its clock tree step read a gap of 355.4 ps (partition pins at 235.4
-       to 305.0 ps, their registers 465.3 ps past them, the top's own mean
-       323.4 ps) and held the eight outputs 370 ps. Hold repair gave up
-       with ``scan_out[69]`` at -316.6 ps and the others at -114 to
-       -295 ps, while its moves took the top's worst setup from +32.5 to
-       +0.1 ps.
+       ``scan_out[71]``. One hold pad serves both corners, and in 1.1.2
+       the 120 ps pad left ``scan_out[68]`` at 565.3 ps of the functional
+       700 ps bound at SS (+134.7 ps). A pad derived from the trial's flat
+       gap (about 253 ps) would cost about 310 ps of that bound at SS, so
+       no pad meets both bounds. Layout-1 confirmed it. It read a gap of
+       355.4 ps, held the eight outputs 370 ps, and hold repair gave up
+       with ``scan_out[69]`` at -316.6 ps while its moves took the top's
+       worst setup from +32.5 to +0.1 ps.
      - serious
-     - The flow must change. Each of the top's eight chains ends in a lockup
-       latch (the stitching's ``DLLx1``, as between domains), so
-       ``scan_out[64..71]`` changes on the falling edge of ``scan_clk``. That
-       gives about 5 ns of hold against any flat gap. Setup needs the
-       output by 7 ns after the rising edge to meet its 3 ns output delay,
-       which leaves more than 1 ns at SS. The pad (``shift_output_hold``) is
-       then dropped. If the pad is kept, the plan and the flow must agree
-       first. The plan derives the gap at SS and FF, applies the larger and
-       adds the 8 ps uncertainty. The flow derives it at SS alone and adds
-       15 ps, which is right about the uncertainty, since both checks apply
-       it. FF is the corner that sets the buffers, though, so the pad must
-       come from the FF gap.
-     - ``release-1-2``: ``make flat-timing`` shift hold at SS and FF
-       against the +5 ps target, the functional bound on ``scan_out`` at
-       SS, and ``make scan-shift`` through all 72 chains. No run has
-       covered it yet.
+     - Fixed by the lockup latches and the shift balance. Each of the top's
+       eight chains ends in a lockup latch (``DLLx1`` on the last flop's
+       clock), so the outputs change in the low phase, and the pad is
+       dropped. The latches alone were not enough. Layout-2 had them and
+       no shift balance, and failed flat shift hold by 104.8 ps at SS on
+       functional paths into the partitions and the 700 ps bound from
+       ``scan_in[62]`` by 52.0 ps (T12). The top's own registers are now
+       balanced for shift mode against the partitions, 987.0 ps against
+       985.7 ps in layout-3.
+     - Layout-1 and layout-2, and ``release-1-2``: ``make flat-timing``
+       shift hold at SS and FF against the +5 ps target, the functional
+       bound on ``scan_out`` at SS, and ``make scan-shift`` through all 72
+       chains
    * - T2
      - The port-register rule at the lane, with ``pe`` and the trims on
        their own branch. On the first 1.2 lane the 23 registers arrive 48.9 to
        55.2 ps ahead of the ``lane_clk`` mean at SS (mean 247.9 ps, midway
        between early and late from the partition pin, as sign-off counts
-       it). The rule allows 47.05 ps. They are now the earliest sinks of
-       the tree (earliest 192.7 ps). At FF they lie 26.8 to 32.0 ps ahead.
-       The step hangs each twin on the net above the leaf's parent, which
-       in this tree is itself a leaf net (``clknet_leaf_3``, ``_4`` and
-       ``_6``). The registers therefore skip more than the one level that
-       the plan counted. The plan's estimate of 28 ps ahead compared flat
-       late arrivals with the 1.1 flat mean, which sign-off does not use.
+       it). The rule allows 47.05 ps. The step hung each twin on the net
+       above the leaf's parent, which in this tree is itself a leaf net,
+       so the registers skipped more than the one level that the plan
+       counted.
      - serious
-     - The flow must change. The step picks the net for each twin by
-       arrival, not by tree level: the earliest net that keeps every moved
-       register within 40 ps ahead of the mean at SS (7 ps of room for
-       extraction). It then measures all 23 at SS and FF and fails the
-       stage when any lies more than 40 ps from the mean. In 1.1 these
-       registers sat about 10 ps after the mean, so at 40 ps ahead their
-       clock is still about 50 ps earlier, and flat ``pe`` should come to
-       about +100 ps against its +70 ps target (an estimate). The sample
-       capture flops hold on that lane at +30.0 to +37.5 ps at SS and +9.4
-       to +17.2 ps at FF.
+     - Fixed by choosing the branch by arrival. For each of the four leaf
+       groups the nearby nets of the same ungated tree and the twin's
+       cells are tried in place, and the flow keeps the one that brings
+       the group nearest to 25 ps ahead of the mean at SS and FF, never
+       more than 40 ps ahead at the flow's estimate. A whole tree level
+       gave 46 to 60 ps ahead, the parent's level 0 to 10 ps. In layout-3
+       the four groups sit 22.5, 23.6, 25.8 and 25.9 ps ahead.
      - ``release-1-2``: sign-off's clocks check of the lane (port skew at
        SS and FF) and ``make flat-timing`` (``pe`` target at SS)
    * - T3
@@ -546,27 +529,22 @@ build waits for that change.
      - ``release-1-2``: sign-off's power at both levels on the workload,
        against the goals (lane 22.9 mW, block 170 mW)
    * - T4
-     - Scan enable trees below the limit. The plan builds the trees to
-       0.272 ns at SS, but the step only groups by count (at most 24,
-       ``BUFx6f``) and never reads a slew. In the first 1.2 lane, 7,402 loads
-       (7,355 scan flops and 47 clock gate test enables) gave 512, 32 and
-       2 buffers, about 15 loads each. Nothing fails when a tree net is
-       over 0.272 ns. The tree buffers are held from later repair, so
-       repair cannot size a weak one up, while it may still add its own
-       buffers on their nets. At the top the port buffer drives the last
-       group of about 15 tree buffers spread across the whole top, where
-       the wires are longest. The partitions' ``scan_en`` pins and the top's
-       clock gates are loads like any other, and a load behind an odd
-       number of inverters stops the step, as it should.
+     - Scan enable trees below the limit. The plan said the trees were
+       built to 0.272 ns at SS, but the step only groups by count (at most 24,
+       ``BUFx6f``) and never reads a slew. The lane's 7,402 loads gave
+       512, 32 and 2 buffers, the top's 3,263 loads 256 and 16. The tree
+       buffers are held from later repair, so repair cannot size a weak
+       one up.
      - minor
-     - The flow must change. After the tree, the step reports the worst
-       slew of every tree net at SS and fails above 0.272 ns. The stage
-       report after routing lists the same nets on extracted parasitics.
-       That lane's final electrical report is empty, so the lane passes
-       at the flow's estimate. The 39 ``u_align`` pins of the trial are
-       judged again on the top.
-     - ``release-1-2``: sign-off's electrical check (slew in both modes at
-       SS) at both levels, and the flow's stage reports
+     - The plan now says what is checked. The flow's stage reports list
+       every pin over the slew limit, and they are empty at both levels in
+       layout-3. Sign-off's electrical check passed 13 of 13 on layout-2's
+       top, worst slew 0.137 ns at SS on a tree buffer's input. Nothing in
+       the flow fails a tree net between 0.272 ns and sign-off's 0.32 ns,
+       and the lane's tree has not been through sign-off's electrical
+       check yet.
+     - Layout-2, and ``release-1-2``: sign-off's electrical check (slew in
+       both modes at SS) at both levels
    * - T5
      - Shift hold between the partitions' trees and the top's own registers,
        flat. The partitions keep their shift arrival (root feed, then
@@ -574,17 +552,14 @@ build waits for that change.
        own registers come about 142 ps earlier. Paths from the top into a
        partition's core registers (323 endpoints) need that much more hold
        delay. Paths the other way gain it.
-     - none
-     - Holds. The top's shift hold repair sees these paths through the
-       view's ``scan_clk`` arcs. On the trial, capture (the same trees)
-       read +39.5 ps at SS and +21.2 ps at FF for them, and the top's
-       sign-off hold was +10.0 ps. The cost is hold buffers on the
-       coefficient paths, which the lane's 613 ps input budget bounds, so
-       flat functional setup must be shown too.
-     - ``release-1-2``: ``make flat-timing`` shift hold and functional
-       setup at SS and FF, ``make capture-timing``. The first 1.2 top's
-       clock tree step left 614 hold endpoints, so this row is not yet
-       confirmed on the new layout.
+     - serious
+     - The reading found that this holds, because the top's shift hold
+       repair sees these paths through the view's ``scan_clk`` arcs. It
+       did not hold. Layout-2 read -104.8 ps of flat shift hold at SS on
+       these paths while the top's own sign-off read +42.2 ps of shift
+       hold at SS. The fix is T12.
+     - Layout-2, and ``release-1-2``: ``make flat-timing`` shift hold and
+       functional setup at SS and FF, ``make capture-timing``
    * - T6
      - The crossings bounded with ``-ignore_clock_latency`` while the core
        tree moves about 120 ps earlier against the lane tree.
@@ -657,18 +632,46 @@ build waits for that change.
        settings and ``pins/`` did not change since 1.1.2.
      - ``release-1-2`` (capture-timing, check-bumps, floorplan check)
    * - T11
-     - Found in passing on the first 1.2 top. The top's tree came out with
-       239.1 to 412.3 ps of latency (173.2 ps of skew, on purpose against
-       the partition pins), and after the clock tree step the SRAM write
-       data of ``u_lms`` (``back_data`` into ``g_ram[1]`` and ``g_ram[3]``)
-       missed functional hold by up to 94.1 ps. Hold repair reported that
-       the rows were too packed where its cells were wanted.
+     - Found in passing on layout-1. The top's tree came out with 239.1 to
+       412.3 ps of latency (173.2 ps of skew, on purpose against the
+       partition pins), and after the clock tree step the SRAM write data
+       of ``u_lms`` (``back_data`` into ``g_ram[1]`` and ``g_ram[3]``)
+       missed functional hold by up to 94.1 ps. Hold repair, which also
+       had the 370 ps pad of T1 to build, reported that the rows were too
+       packed where its cells were wanted.
      - serious
-     - Open, cause not yet traced. The SRAM clock pins are hung on the
-       nearest leaf after the tree is built, with a buffer of their own. A
-       likely cause is that with skew on purpose the nearest leaf no
-       longer arrives with the ``back_data`` registers. If so, the step
-       must pick the leaf by arrival as well as distance. Later stages may
-       repair the paths, but the release does not rely on that.
+     - Met in layout-3 at the flow's estimate, with no change to how the
+       SRAM clock pins are hung. Its clock tree step still found the write
+       data short before hold repair (``u_lms.g_ram[1]`` ``wd_in[1]`` at
+       -55.6 ps). The hold repair then started from 775 endpoints at
+       -107.3 ps and ended with none, worst +5.9 ps, after 2,913 hold
+       buffers and 42 resized cells. The step's summary reads setup +4.3 ps
+       and hold +5.9 ps. Layout-2's sign-off met hold on every path, the
+       worst at +9.3 ps at FF from ``cfg_in_data[1]``.
      - ``insertion-2``, and ``release-1-2``: sign-off's hold at FF on the
        top
+   * - T12
+     - The flat shift gap on functional paths and chain inputs. Layout-2
+       had the lockup latches and no shift balance. Flat shift hold read
+       -104.8 ps at SS (441 endpoints) and -59.3 ps at FF on functional
+       paths from the top's registers into the partitions, the worst from
+       ``u_cfg_regs.recenter[1]`` to
+       ``u_lane1/u_stream.restart_count_q[2]``. The kit's scan flops keep
+       an unconditional hold check on D beside those conditioned on
+       ``!SE``, so the timer checks these paths in shift mode. Flat
+       functional setup read -52.0 ps at SS on the 700 ps bound from
+       ``scan_in[62]`` into ``u_lane3``, because the top's hold repair had
+       padded the chain inputs against the top's own mean, 355 ps before
+       the flat one. The top's own sign-off passed on the same layout.
+     - serious
+     - Fixed. The partitions' ``scan_clk`` pins are fed from a copy of the
+       top's root mux (``u_clock_mux.u_mux_partitions``), which the
+       equivalence check sees as the same function. BUFx12 buffers on the
+       ``scan_clk`` input of the top's own mux bring the top's own mean at
+       SS to the partitions' mean, which each partition's view step
+       writes. In layout-3, 17 buffers took it from 606.4 to 987.0 ps
+       against the partitions' 985.7 ps. The functional clock does not
+       pass them.
+     - Layout-2, and ``release-1-2``: ``make flat-timing`` shift hold and
+       functional setup at SS and FF, ``make capture-timing``, and
+       sign-off at both levels

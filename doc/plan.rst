@@ -395,20 +395,22 @@ so the 350 ps that the AFE owner budgets against is the partition's own tree.
 A clock mux wrapper at the root of every tree selects ``scan_clk`` when
 ``scan_mode`` is 1. The top has one at its ``core_clk`` root, and each
 partition has one at its ``lane_clk`` root and one at its ``core_clk`` root,
-so a partition can be timed and shifted on its own. At the top, the
-partitions' ``scan_clk`` pins are fed from the output of the top's root mux,
-as in the RTL, but the flow keeps them off the top's tree. A trunk of their
-own (the root feed) climbs the middle channel from the mux to the partitions'
-north edge and branches to each pin, with buffers at most 60 um apart. On the
-tree, the builder would balance each pin against the registers and so delay
-every partition's shift tree. In shift mode the partitions' trees therefore
-start where the top's tree starts, and the paths between the levels keep
-their balance. Fed from the bare ``scan_clk`` port instead, the partitions'
-trees arrived about 240 ps before the top's and the paths from their outputs
-into the top failed hold by up to 183 ps in shift mode (flat timing of the
-first routed top). In the functional mode these pins carry ``core_clk``, and
-the flow holds them at 0 by case analysis, because the partition's view
-cannot tell the modes apart.
+so a partition can be timed and shifted on its own. The RTL feeds the
+partitions' ``scan_clk`` pins from the output of the top's root mux. The flow
+keeps them off the top's tree and gives them a copy of that mux
+(``u_clock_mux.u_mux_partitions``), with the same inputs and function, placed
+beside it. A trunk of their own (the root feed) starts at the copy, climbs the
+middle channel to the partitions' north edge and branches to each pin, with
+buffers at most 60 um apart. On the tree, the builder would balance each pin
+against the registers and so delay every partition's shift tree. The copy
+lets the top's own registers be delayed in shift mode on the scan input of
+their own mux without delaying the partitions (Shift balance at the top,
+below). Fed from the bare ``scan_clk`` port instead, the partitions' trees
+arrived about 240 ps before the top's and the paths from their outputs into
+the top failed hold by up to 183 ps in shift mode (flat timing of the first
+routed top). In the functional mode these pins carry ``core_clk``, and the
+flow holds them at 0 by case analysis, because the partition's view cannot
+tell the modes apart.
 
 =========  =============  ===========  ==================================  ============================
 Mode       ``scan_mode``  ``scan_en``  Clocks                              Timed
@@ -441,35 +443,38 @@ Shift balance in a partition
 
 In shift mode ``scan_clk`` drives both trees of a partition through their
 muxes, and the chains and the paths between the two trees need them to
-arrive together. The lane tree is the longer one (a mean arrival of 263.6 ps
-at SS on the flow's estimate in 1.1, against 163.3 ps for the core tree
-without balance buffers, run ``insertion-1``). The core tree is brought up to
-it by a chain of BUFx12 on the core mux's ``scan_clk`` input, ahead of the
-mux, so the chain counts only while ``scan_mode`` is 1, in shift and in
-capture. In the functional mode ``core_clk`` passes the mux straight into its
-tree.
+arrive together. The lane tree is the longer one. The core tree is brought up
+to it by a chain of BUFx12 on the core mux's ``scan_clk`` input (``B1``),
+ahead of the mux, so the chain counts only while ``scan_mode`` is 1, in shift
+and in capture. In the functional mode ``core_clk`` passes the mux straight
+into its tree.
 
-The flow adds one buffer at a time until the core tree's mean arrival at SS
-is less than half of ``clock_balance_step`` (12.5 ps) short of the lane
-tree's. The chain can therefore end up to 12.5 ps short of the lane tree, or
-up to about 11 ps past it (one buffer of about 23.5 ps at SS, less 12.5 ps),
-and the shift-mode hold repair takes up the rest. At the top the core tree is the only tree
-behind a root mux, so it takes no chain.
+The chain is counted where the tree builder leaves the tree, after the mux.
+The flow adds one buffer at a time there until the core tree's mean arrival
+at SS is less than half of ``clock_balance_step`` (12.5 ps) short of the lane
+tree's, then takes the buffers out and puts as many on ``B1``. The chain can
+therefore end up to 12.5 ps short of the lane tree, or up to about 11 ps past
+it (one buffer of about 23.5 ps at SS, less 12.5 ps), and the shift-mode hold
+repair takes up the rest. In layout-3 the lane tree's mean arrival was
+256.4 ps at SS on the flow's estimate, and four buffers brought the core tree
+from 164.2 ps to 249.2 ps. The functional ``core_clk`` mean arrival stays at
+164.2 ps. The top's own registers are balanced in the same way against the
+partitions (Shift balance at the top, below).
 
 In 1.1 the chain (five buffers, 119.6 ps at SS) stood after the mux. It
 counted in the functional insertion, although the two clocks are
 asynchronous in that mode and every path between them is bounded with
 ``-ignore_clock_latency``, and the top's tree builder then delayed the top's
 own registers to match it. Moved to the mux's ``scan_clk`` input on the
-layout trial of ``insertion-1`` (run C), it gave:
+layout trial of ``insertion-1`` (run C) and in layout-2, it gave:
 
-============================================  ============  ============
-Figure at SS                                  1.1           trial
-============================================  ============  ============
-flat ``core_clk`` insertion                   546.2 ps      385.6 ps
-lane ``core_clk`` mean arrival (sign-off)     264.9 ps      156.1 ps
-SRAM clock pins, latest                       627.5 ps      445.7 ps
-============================================  ============  ============
+============================================  ============  ============  ============
+Figure at SS                                  1.1           trial         layout-2
+============================================  ============  ============  ============
+flat ``core_clk`` insertion                   546.2 ps      385.6 ps      404.7 ps
+lane ``core_clk`` mean arrival (sign-off)     264.9 ps      156.1 ps      not run
+SRAM clock pins, latest                       627.5 ps      445.7 ps      475.4 ps
+============================================  ============  ============  ============
 
 The top's tree and the lane view
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -486,41 +491,79 @@ mean. Neither cause has been found yet. Both are traced in run
 ``insertion-2`` for the release record of 1.2, and the trees are accepted on
 the flat figures of the targets below, whatever their depth.
 
-Shift hold at the top's chain outputs
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The top's tree builder takes a skew limit of 60 ps. It keeps part of the
+limit back for what legalizing and routing add to a tree that holds some
+sinks early on purpose, as the top's tree holds the partition pins, and the
+1.1 log showed 50 ps kept back against the 40 ps limit of then, which left it
+nothing to balance with. Sign-off's rule for port registers (47 ps from the
+mean) is checked apart from this limit.
+
+Setup is repaired past zero by a margin, 15 ps in the lane and 20 ps at the
+top. On the layout trial of ``insertion-1`` (run A), placement and repair
+around the new trees left an FFE path of the lane 9 ps short of 1.1, and the
+functional bound of the top's static scan outputs lost 34 ps.
+
+Shift balance at the top
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's own registers sit on the tree behind the root mux in both modes,
-while the partitions' ``scan_clk`` pins hang on the root feed. When the top's
-tree comes down, the top's own shift arrivals fall with it and the
-partitions' stay where they are. Flat timing counts the top's chain outputs
-(``scan_out[64]`` to ``scan_out[71]``, minimum output delay 0) from the mean
-``scan_clk`` arrival over the whole block, which the partitions' registers
-dominate, while the top alone counts them from its own mean. The flow
-therefore holds these outputs longer than the SDC asks, by a pad that was
-set for 1.1 at 120 ps on a flat gap of 102 to 106 ps. On the trial the top's
-mean fell by 142 ps at SS, which would leave that pad at about -118 ps of
-flat shift hold at SS and -67 ps at FF.
+and the partitions' ``scan_clk`` pins hang on the root feed. Without the
+lane's chain in its functional tree, the top's tree comes down and the top's
+own shift arrivals fall with it. Each partition's registers still take
+``scan_clk`` at its pin plus its own shift tree (a mean of 460.6 ps at SS in
+layout-3). In layout-1 the top's own mean came 355.4 ps before the mean over
+the whole block.
 
-The pad is now derived by the flow. Once the trees stand, the top's clock
-tree step takes the flat gap as the mean ``scan_clk`` arrival over all
-registers of the block, each partition weighted by its register count, less
-the top's own mean. A partition's arrival is the arrival at its ``scan_clk``
-pin plus its own mean ``scan_clk`` arrival from that pin, which the
-partition's view step writes beside its views. The pad is the gap plus the
-hold uncertainty (8 ps) and a margin. It is worked out at SS and at FF, and
-the larger figure is applied, because one output delay serves both corners
-of the shift mode. The step fails when a partition's figure is missing.
+The flow balances the two in the top's clock tree step, after setup repair
+and before hold repair. A partition's registers take ``scan_clk`` at the
+arrival at its pin plus its own mean arrival from the pin, which the
+partition's view step writes to ``views/rxdsp_lane.SS.shift.arrival`` with its
+register count. The partitions' mean weights each partition by that count.
+BUFx12 buffers go one at a time on the ``scan_clk`` input (``B1``) of the
+top's own mux until the top's own mean at SS is less than 12.5 ps short of
+the partitions' mean, at most 24 of them. The step fails when a partition's
+file is missing or has no ``scan_clk`` line. The functional clock does not
+pass these buffers, and the copy of the mux keeps them off the root feed. In
+layout-3 the partitions' registers came to 985.7 ps, and 17 buffers took the
+top's own mean from 606.4 to 987.0 ps. The equivalence check sees the copy as
+the same function at the partitions' ``scan_clk`` pins, so the RTL's
+connection stands and the RTL stays frozen.
 
-We did not balance the top's shift tree against the partitions instead, by
-feeding their ``scan_clk`` pins from ahead of the root mux and delaying the
-mux's scan input. That changes the connection at the partitions' ``scan_clk``
-pins against the RTL, which the equivalence check refuses, and the RTL is
-frozen.
+Each of the top's eight chains also ends in a lockup latch, the stitching's
+lockup cell (``DLLx1``) on the clock of the chain's last flop. So
+``scan_out[64]`` to ``scan_out[71]`` change in the low phase of ``scan_clk``,
+half a cycle after the flops, which covers whatever gap the balance leaves
+against the flat mean. Their 3 ns output delay needs them 7 ns after the
+rising edge, and the latch opens at 5 ns.
 
-The same gap lies on the capture-mode paths between the top's own registers
-and the partitions. Flat shift setup and hold at SS and FF
-(``make flat-timing``) and the capture timing check
-(``make capture-timing``) are reported before and after the change.
+Release 1.1 held these eight outputs instead, with a hold pad of 120 ps for
+the top's repair that was sized on a flat gap of 102 to 106 ps. The pad was
+dropped after the first two layouts of 1.2.
+
+=========  ======================  ===============  =================================================
+Layout     Chain outputs           Top's own shift  Result
+                                   balance
+=========  ======================  ===============  =================================================
+layout-1   370 ps hold pad, from   none             hold repair left ``scan_out[69]`` at -316.6 ps
+           the 355.4 ps flat gap                    and took the top's setup from +32.5 to +0.1 ps
+layout-2   lockup latches          none             flat shift hold -104.8 ps at SS (441 endpoints)
+                                                    and -59.3 ps at FF into the partitions, flat
+                                                    functional bound -52.0 ps at SS
+layout-3   lockup latches          17 BUFx12        top's own mean 987.0 ps, partitions' 985.7 ps
+=========  ======================  ===============  =================================================
+
+Layout-2 showed that the gap does not stop at the chain outputs. Its worst
+flat shift hold ran on a functional path from the top's registers into a
+partition (``u_cfg_regs.recenter[1]`` to
+``u_lane1/u_stream.restart_count_q[2]``). The kit's scan flops keep an
+unconditional hold check on D beside those conditioned on ``!SE``, so the
+timer checks these paths in shift mode. The functional bound of 700 ps from
+``scan_in[62]`` into ``u_lane3`` failed too, because the top's hold repair
+had padded the chain inputs against the top's own mean, 355 ps before the
+flat one. No pad on eight ports covers these paths, and the balance removes
+the gap on all of them. Flat shift setup and hold at SS and FF
+(``make flat-timing``) and the capture timing check (``make capture-timing``)
+cover them. The layouts are recorded in ``release-1-2`` and ``insertion-2``.
 
 Targets of release 1.2
 ----------------------
@@ -550,6 +593,30 @@ power on the workload, TT               lane 22.9 mW, block 170 mW      sign-off
                                         (2% above release 1.1.2)
 top static drop                         at most 2.0% per rail           sign-off's IR check
 ======================================  ==============================  ==========================
+
+Layout-2 was checked flat, and sign-off's slack, electrical and clocks
+checks were run on its top. Its clock figures meet every clock target above.
+
+========================================  ====================  ==============
+Figure on layout-2                        Measured              Target
+========================================  ====================  ==============
+flat ``core_clk`` insertion, SS           404.7 ps              450 ps
+partitions' ``core_clk`` trees from       167.6 to 172.1 ps     200 ps
+their pins, flat
+``lane_clk`` insertion and skew           303.5 ps and 43.1 ps  350 and 80 ps
+``core_clk`` skew, flat                   30.9 ps               100 ps
+top's sign-off setup, worst               +37.8 ps              +10 ps
+top's sign-off hold, worst                +9.3 ps               +5 ps
+flat ``pe`` and trims from the pin, SS    +68.0 ps              +70 ps
+flat setup, functional mode, SS           -52.0 ps              +10 ps
+flat hold, shift mode, SS and FF          -104.8 and -59.3 ps   +5 ps
+========================================  ====================  ==============
+
+The flat setup and hold misses are the shift gap of the top (Shift balance
+at the top). In layout-2 the ``pe`` and trim registers had not yet left their
+leaves, because the twins were hung on the leaf nets themselves. Layout-2 was
+therefore not a release candidate. The figures of layout-3 are given in
+``release-1-2``.
 
 Sample capture
 --------------
@@ -745,20 +812,25 @@ pin, so a later clock comes straight off their margin. In 1.1 they passed one
 more BUFx12 (+38.4 ps at SS), and flat ``pe`` fell from +77.0 to +52.6 ps.
 
 These registers therefore get a branch of their own. After the tree builder
-has built the lane tree, the flow takes their clock pins off their leaves and
-hangs them on leaf buffers fed one tree level higher, so they skip the level
-that the gated leaves added. Their flat clock arrival at SS should come back
-near 1.0.1's 243.7 ps, and flat ``pe`` and trims must reach their release
-target (Targets of release 1.2). The paths into these registers lose what the
-outputs gain. The worst of them, from ``partial_carry`` into ``pe[6]``, read
-+56.1 ps at SS in the lane's sign-off of release 1.1.2 (run
-``release-1-1-2``). That leaves about +18 ps after a 38 ps earlier clock, and
-setup repair must keep it above the +10 ps target.
-
+has built the lane tree, each of their four leaf groups gets a twin of its
+leaf buffer, placed beside the leaf, and the group's clock pins move to the
+twin. The twin is fed from a net of the same ungated ``lane_clk`` tree within
+40 um of the leaf. The nets are ranked by the arrival that they promise, and
+the best eight are tried in place, each with one buffer (BUFx12, BUFx4f or
+BUFx2) or with a BUFx2 delay buffer ahead of a BUFx12. The flow keeps the net
+and cells that bring the group nearest to 25 ps ahead of the ``lane_clk``
+mean at SS and FF, and never more than 40 ps ahead at the flow's estimate.
 Sign-off holds every port register within 47 ps (5% of the period) of the
-``lane_clk`` mean arrival, at SS and at FF. At 243.7 ps the moved registers
-would sit about 28 ps ahead of the 1.1 mean (271.5 ps flat at SS), inside
-that rule.
+mean at SS and at FF, and the 7 ps between are left for extraction. A whole
+tree level was worth 46 to 60 ps here, too early for that rule, and the
+parent's level only 0 to 10 ps, so 1.0.1's arrival of 243.7 ps is not the
+aim. In layout-3 every group took a BUFx2 ahead of a BUFx12, and the four
+groups sit 22.5, 23.6, 25.8 and 25.9 ps ahead of the mean.
+
+The paths into these registers lose what the outputs gain. The worst of them,
+from ``partial_carry`` into ``pe[6]``, read +56.1 ps at SS in the lane's
+sign-off of release 1.1.2 (run ``release-1-1-2``), and setup repair must keep
+them above the +10 ps target.
 
 The sample capture flops (``sample_fall`` and ``odd_fall``, on the falling
 edge, each leaf net with its extra ``capture_delay`` buffer) stay on the tree
@@ -1028,20 +1100,41 @@ ICG cells behind a wrapper, with their scan enable on ``scan_en``.
 Scan enable
 -----------
 
-The top's ``scan_en`` port buffer drives the SE pins of the top's own scan
-flops, the test enables of its clock gates and the four partitions'
-``scan_en`` pins. The net is constant in both timed modes, so only its slew,
-load and fanout matter. The flow builds it as a buffer tree of its own at
-placement, right after the port buffers and before the general repair. The
-loads are split by recursive bisection into groups of at most a set fanout,
-and a buffer at the centre of each group drives it. The buffers are then
-grouped the same way, and so on, until the port buffer drives a single group.
-The tree is built to the flow's slew margin of 15% below sign-off's limit of
-0.32 ns, that is at most 0.272 ns at SS on the flow's estimate, and
-sign-off's electrical check confirms it on its own extraction. On the layout
-trial of ``insertion-1`` the resizer's repair had left one BUFx2 driving 37 SE
-pins of the ``u_align`` history (net ``net10``), which sign-off read at
-0.33 ns although the flow had accepted it.
+``scan_en`` is constant in both timed modes, so only its slew, load and
+fanout matter. At each level the port buffer drives the SE pins of the scan
+flops and the test enables of the clock gates, and at the top also the four
+partitions' ``scan_en`` pins. The flow builds the net as a buffer tree of its
+own at placement, right after the port buffers and before the general
+repair.
+
+Timing-driven placement has by then buffered the net with pairs of
+inverters. The step takes them out and brings every load back onto the net,
+and a load behind an odd number of inverters stops it. The loads are split
+by bisection across the longer side of their spread into groups of at most
+24, and a BUFx6f_ASAP7_75t_R at the middle of each group drives it. The
+buffers are then grouped the same way, until the port buffer drives at most
+24. The tree buffers are held from later repair (``dont_touch``), because
+the resizer works on its own estimate. On the layout trial of
+``insertion-1`` its repair had left one BUFx2 driving 37 SE pins of the
+``u_align`` history (net ``net10``), which sign-off read at 0.33 ns against
+its 0.32 ns.
+
+=========  ======================  ======  =====================
+Level      Placement's buffers     Loads   Tree buffers by level
+           taken out
+=========  ======================  ======  =====================
+lane       404                     7,402   512, 32, 2
+top        277 (layout-2),         3,263   256, 16
+           281 (layout-3)
+=========  ======================  ======  =====================
+
+The step groups by count and reads no slew, so nothing in the flow holds
+these nets to its slew margin of 15% below sign-off's limit (0.272 ns at
+SS). The flow's stage reports list every pin over the slew limit, and in
+layout-3 they are empty at both levels. Sign-off's electrical check passed 13
+of 13 on layout-2's top, where the worst slew in either mode at SS was
+0.137 ns at a tree buffer's input (``scan_en_tree5657/A``). The lane's tree
+goes through sign-off's electrical check in ``release-1-2``.
 
 Resets
 ======

@@ -67,14 +67,18 @@ puts "[llength $root_pins] partition pins held off the tree"
 # a root mux of their own
 # In shift mode the top's own registers are balanced against the partitions' registers by
 # buffers on their mux's scan_clk input. The partitions' pins take the same clock from a
-# copy of the mux, so that those buffers do not delay them as well.
+# second mux, so that those buffers do not delay them as well. Its functional input is the
+# first mux's output, which gives the same clock in both modes and leaves the clock port
+# a single load; it is joined once the tree stands, so that the tree builder does not take
+# it for a sink.
 if {[llength $root_pins] && [info exists partition_root_mux] && $partition_root_mux} {
   set own_mux [lindex $root_pins 0 1]
   set feed_mux [odb::dbInst_create $block [$own_mux getMaster] [$own_mux getName]_partitions]
   foreach iterm [$own_mux getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm isOutputSignal] || [$net isSpecial]} { continue }
-    [$feed_mux findITerm [[$iterm getMTerm] getName]] connect $net
+    set name [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || [$iterm isOutputSignal] || [$net isSpecial] || $name eq "A1"} { continue }
+    [$feed_mux findITerm $name] connect $net
   }
   [$feed_mux findITerm Y] connect [odb::dbNet_create $block partition_scan_clk]
   lassign [$own_mux getLocation] x y
@@ -158,6 +162,9 @@ proc chain_buffers {loads points} {
     set driver [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
     set loads [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
   }
+}
+if {[info exists feed_mux]} {
+  [$feed_mux findITerm A1] connect [[$own_mux findITerm Y] getNet]
 }
 if {[llength $root_pins]} {
   set root_inst [lindex $root_pins 0 1]

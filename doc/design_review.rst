@@ -448,13 +448,17 @@ The clock plan of release 1.2 (``plan.rst``, Tree structure and Clock tree)
 and the flow change that builds it had a reading of their own before the
 release build. Figures for "the first 1.2 lane" come from the lane as first
 built with the change (its tree step's log, its views, and a timing session
-on its routed netlist at SS and FF). Three layouts of the top followed.
-Layout-1, the first 1.2 top, reached its clock tree step, whose log gives
-figures to T1 and T11. Layout-2 had the lockup latches and no shift balance
-at the top, and was checked flat and through sign-off's slack, electrical
-and clocks checks at the top. Layout-3 is the flow as the plan now gives it,
-and its figures here come from its build logs. The other figures of the top
-come from release 1.1.2 and from the layout trial of run ``insertion-1``.
+on its routed netlist at SS and FF). Five layouts of the top followed, as
+run ``insertion-2`` records them. Layout-1, the first 1.2 top, reached its
+clock tree step, whose log gives figures to T1 and T11. Layout-2 had the
+lockup latches and no shift balance at the top. Layout-3 balanced the top
+for shift mode at SS alone, and its figures here come from its build logs.
+Layout-4 stopped the balance before the top passed the partitions at SS or
+at FF, and layout-5 is the flow as released, with the partitions' mux fed
+from the top's. Layout-2 and layout-4 were checked flat and through
+sign-off's slack, electrical and clocks checks at the top. The other figures
+of the top come from release 1.1.2 and from the layout trial of run
+``insertion-1``.
 
 .. list-table::
    :header-rows: 1
@@ -483,12 +487,12 @@ come from release 1.1.2 and from the layout trial of run ``insertion-1``.
        no shift balance, and failed flat shift hold by 104.8 ps at SS on
        functional paths into the partitions and the 700 ps bound from
        ``scan_in[62]`` by 52.0 ps (T12). The top's own registers are now
-       balanced for shift mode against the partitions, 987.0 ps against
-       985.7 ps in layout-3.
-     - Layout-1 and layout-2, and ``release-1-2``: ``make flat-timing``
-       shift hold at SS and FF against the +5 ps target, the functional
-       bound on ``scan_out`` at SS, and ``make scan-shift`` through all 72
-       chains
+       balanced for shift mode against the partitions (T12). Layout-4 read
+       +31.7 ps of flat shift hold at SS and +10.5 ps at FF.
+     - ``insertion-2`` (layout-1 to layout-4), and ``release-1-2``:
+       ``make flat-timing`` shift hold at SS and FF against the +5 ps
+       target, the functional bound on ``scan_out`` at SS, and
+       ``make scan-shift`` through all 72 chains
    * - T2
      - The port-register rule at the lane, with ``pe`` and the trims on
        their own branch. On the first 1.2 lane the 23 registers arrive 48.9 to
@@ -504,8 +508,10 @@ come from release 1.1.2 and from the layout trial of run ``insertion-1``.
        cells are tried in place, and the flow keeps the one that brings
        the group nearest to 25 ps ahead of the mean at SS and FF, never
        more than 40 ps ahead at the flow's estimate. A whole tree level
-       gave 46 to 60 ps ahead, the parent's level 0 to 10 ps. In layout-3
-       the four groups sit 22.5, 23.6, 25.8 and 25.9 ps ahead.
+       gave 46 to 60 ps ahead, the parent's level 0 to 10 ps. In layout-3,
+       whose lane layout-4 and layout-5 keep, the four groups sit 22.5,
+       23.6, 25.8 and 25.9 ps ahead, and layout-4 read +75.7 ps of flat
+       ``pe`` and trim slack at SS.
      - ``release-1-2``: sign-off's clocks check of the lane (port skew at
        SS and FF) and ``make flat-timing`` (``pe`` target at SS)
    * - T3
@@ -538,13 +544,13 @@ come from release 1.1.2 and from the layout trial of run ``insertion-1``.
      - minor
      - The plan now says what is checked. The flow's stage reports list
        every pin over the slew limit, and they are empty at both levels in
-       layout-3. Sign-off's electrical check passed 13 of 13 on layout-2's
-       top, worst slew 0.137 ns at SS on a tree buffer's input. Nothing in
-       the flow fails a tree net between 0.272 ns and sign-off's 0.32 ns,
-       and the lane's tree has not been through sign-off's electrical
-       check yet.
-     - Layout-2, and ``release-1-2``: sign-off's electrical check (slew in
-       both modes at SS) at both levels
+       layout-3. Sign-off's electrical check passed 13 of 13 on the tops of
+       layout-2 and layout-5, worst slew at SS 0.137 ns and 0.206 ns on a
+       tree buffer's input. Nothing in the flow fails a tree net between
+       0.272 ns and sign-off's 0.32 ns. The lane's tree is judged by
+       sign-off's electrical check in ``release-1-2``.
+     - ``insertion-2``, and ``release-1-2``: sign-off's electrical check
+       (slew in both modes at SS) at both levels
    * - T5
      - Shift hold between the partitions' trees and the top's own registers,
        flat. The partitions keep their shift arrival (root feed, then
@@ -558,8 +564,8 @@ come from release 1.1.2 and from the layout trial of run ``insertion-1``.
        did not hold. Layout-2 read -104.8 ps of flat shift hold at SS on
        these paths while the top's own sign-off read +42.2 ps of shift
        hold at SS. The fix is T12.
-     - Layout-2, and ``release-1-2``: ``make flat-timing`` shift hold and
-       functional setup at SS and FF, ``make capture-timing``
+     - ``insertion-2``, and ``release-1-2``: ``make flat-timing`` shift
+       hold and functional setup at SS and FF, ``make capture-timing``
    * - T6
      - The crossings bounded with ``-ignore_clock_latency`` while the core
        tree moves about 120 ps earlier against the lane tree.
@@ -647,7 +653,8 @@ come from release 1.1.2 and from the layout trial of run ``insertion-1``.
        -107.3 ps and ended with none, worst +5.9 ps, after 2,913 hold
        buffers and 42 resized cells. The step's summary reads setup +4.3 ps
        and hold +5.9 ps. Layout-2's sign-off met hold on every path, the
-       worst at +9.3 ps at FF from ``cfg_in_data[1]``.
+       worst at +9.3 ps at FF from ``cfg_in_data[1]``. Layout-4 read
+       +10.5 ps of flat functional hold at FF.
      - ``insertion-2``, and ``release-1-2``: sign-off's hold at FF on the
        top
    * - T12
@@ -664,14 +671,19 @@ come from release 1.1.2 and from the layout trial of run ``insertion-1``.
        padded the chain inputs against the top's own mean, 355 ps before
        the flat one. The top's own sign-off passed on the same layout.
      - serious
-     - Fixed. The partitions' ``scan_clk`` pins are fed from a copy of the
-       top's root mux (``u_clock_mux.u_mux_partitions``), which the
-       equivalence check sees as the same function. BUFx12 buffers on the
-       ``scan_clk`` input of the top's own mux bring the top's own mean at
-       SS to the partitions' mean, which each partition's view step
-       writes. In layout-3, 17 buffers took it from 606.4 to 987.0 ps
-       against the partitions' 985.7 ps. The functional clock does not
-       pass them.
-     - Layout-2, and ``release-1-2``: ``make flat-timing`` shift hold and
-       functional setup at SS and FF, ``make capture-timing``, and
+     - Fixed. The partitions' ``scan_clk`` pins are fed from a second mux
+       (``u_clock_mux.u_mux_partitions``) whose functional input is the
+       top's mux output, so the ``core_clk`` port keeps a single load and
+       the equivalence check sees the same function in both modes. BUFx12
+       buffers on the ``scan_clk`` input of the top's own mux bring the
+       top's own mean towards the partitions' mean, which each partition's
+       view step writes, and stop before it passes at SS or at FF. The
+       functional clock does not pass them. Layout-3 balanced at SS alone,
+       ended 1.3 ps past at SS (17 buffers, 987.0 against 985.7 ps) and
+       read -22.7 ps of flat shift hold at FF on the chain inputs. In
+       layout-5, 14 buffers took the top's own mean from 610.0 / 327.7 ps
+       to 924.3 / 517.2 ps (SS / FF) against the partitions' 988.2 /
+       527.3 ps. Layout-4, with the same 14 buffers, met every flat check.
+     - ``insertion-2``, and ``release-1-2``: ``make flat-timing`` shift
+       hold and functional setup at SS and FF, ``make capture-timing``, and
        sign-off at both levels

@@ -397,15 +397,20 @@ A clock mux wrapper at the root of every tree selects ``scan_clk`` when
 partition has one at its ``lane_clk`` root and one at its ``core_clk`` root,
 so a partition can be timed and shifted on its own. The RTL feeds the
 partitions' ``scan_clk`` pins from the output of the top's root mux. The flow
-keeps them off the top's tree and gives them a copy of that mux
-(``u_clock_mux.u_mux_partitions``), with the same inputs and function, placed
-beside it. A trunk of their own (the root feed) starts at the copy, climbs the
-middle channel to the partitions' north edge and branches to each pin, with
-buffers at most 60 um apart. On the tree, the builder would balance each pin
-against the registers and so delay every partition's shift tree. The copy
-lets the top's own registers be delayed in shift mode on the scan input of
-their own mux without delaying the partitions (Shift balance at the top,
-below). Fed from the bare ``scan_clk`` port instead, the partitions' trees
+keeps them off the top's tree and gives them a second mux
+(``u_clock_mux.u_mux_partitions``), placed beside the first. Its ``scan_clk``
+input and select are the first mux's, and its functional input (``A1``) is the
+first mux's output, so it passes the same clock in both modes. That input is
+joined once the tree is built, so that the builder does not take it for a
+sink. Fed from the ``core_clk`` port directly, the second mux gave the port
+two loads with no buffer between, which sign-off's electrical check fails
+(layout-4). A trunk of their own (the root feed) starts at the second mux,
+climbs the middle channel to the partitions' north edge and branches to each
+pin, with buffers at most 60 um apart. On the tree, the builder would balance
+each pin against the registers and so delay every partition's shift tree. The
+second mux lets the top's own registers be delayed in shift mode on the scan
+input of their own mux without delaying the partitions (Shift balance at the
+top, below). Fed from the bare ``scan_clk`` port instead, the partitions' trees
 arrived about 240 ps before the top's and the paths from their outputs into
 the top failed hold by up to 183 ps in shift mode (flat timing of the first
 routed top). In the functional mode these pins carry ``core_clk``, and the
@@ -458,8 +463,9 @@ it (one buffer of about 23.5 ps at SS, less 12.5 ps), and the shift-mode hold
 repair takes up the rest. In layout-3 the lane tree's mean arrival was
 256.4 ps at SS on the flow's estimate, and four buffers brought the core tree
 from 164.2 ps to 249.2 ps. The functional ``core_clk`` mean arrival stays at
-164.2 ps. The top's own registers are balanced in the same way against the
-partitions (Shift balance at the top, below).
+164.2 ps. The lane of layout-4 and layout-5 is layout-3's. The top's own
+registers are balanced against the partitions on the same input of their own
+mux (Shift balance at the top, below).
 
 In 1.1 the chain (five buffers, 119.6 ps at SS) stood after the mux. It
 counted in the functional insertion, although the two clocks are
@@ -487,9 +493,12 @@ delayed only as far as that tree needs. The trunk from the root mux to the
 partition pins keeps its form. The builder gave the 1.1 trunk one level more
 than 1.0.1's (five BUFx12 to ``u_lane1`` against four) and left the top's
 latest sink, in ``u_hist`` behind its clock gate, 30.6 ps after the top's
-mean. Neither cause has been found yet. Both are traced in run
-``insertion-2`` for the release record of 1.2, and the trees are accepted on
-the flat figures of the targets below, whatever their depth.
+mean. Run ``insertion-2`` traced the trunk level to the skew that the builder
+kept back (below), and the late branch to the builder balancing the clock
+gate's pin as a sink behind three single-fanout buffers. In layout-4 the
+trunk to ``u_lane1`` has three BUFx12 and the ``u_hist`` registers arrive at
+335.3 ps, no longer the top's latest sink. The trees are accepted on the flat
+figures of the targets below, whatever their depth.
 
 The top's tree builder takes a skew limit of 60 ps. It keeps part of the
 limit back for what legalizing and routing add to a tree that holds some
@@ -517,17 +526,30 @@ the whole block.
 The flow balances the two in the top's clock tree step, after setup repair
 and before hold repair. A partition's registers take ``scan_clk`` at the
 arrival at its pin plus its own mean arrival from the pin, which the
-partition's view step writes to ``views/rxdsp_lane.SS.shift.arrival`` with its
-register count. The partitions' mean weights each partition by that count.
-BUFx12 buffers go one at a time on the ``scan_clk`` input (``B1``) of the
-top's own mux until the top's own mean at SS is less than 12.5 ps short of
-the partitions' mean, at most 24 of them. The step fails when a partition's
-file is missing or has no ``scan_clk`` line. The functional clock does not
-pass these buffers, and the copy of the mux keeps them off the root feed. In
-layout-3 the partitions' registers came to 985.7 ps, and 17 buffers took the
-top's own mean from 606.4 to 987.0 ps. The equivalence check sees the copy as
-the same function at the partitions' ``scan_clk`` pins, so the RTL's
-connection stands and the RTL stays frozen.
+partition's view step writes to ``views/rxdsp_lane.SS.shift.arrival`` and
+``views/rxdsp_lane.FF.shift.arrival`` with its register count. The
+partitions' mean weights each partition by that count. BUFx12 buffers go one
+at a time on the ``scan_clk`` input (``B1``) of the top's own mux while the
+top's own mean stays at or before the partitions' mean at SS and at FF, at
+most 24 of them. The buffer that takes it past either is removed again. The
+step fails when a partition's file is missing or has no ``scan_clk`` line.
+The functional clock does not pass these buffers, and the second mux keeps
+them off the root feed. The equivalence check sees the second mux as the same
+function at the partitions' ``scan_clk`` pins, so the RTL's connection stands
+and the RTL stays frozen.
+
+The top's own mean must not pass the partitions' in either corner. The
+chain inputs are held against the partitions' mean, which sets the block's,
+and a top that arrives later loses that hold. Layout-3 balanced at SS alone.
+Its 17 buffers took the top's own mean to 987.0 ps against the partitions'
+985.7 ps, further past at FF, and the top's chain inputs read -22.7 ps of
+flat shift hold at FF. Layout-5, the released flow, reads::
+
+    shift mode: partitions' registers 988.2 / 527.3 ps, the top's own 610.0 / 327.7 ps (SS / FF)
+    shift mode: 14 buffers on u_clock_mux.u_mux/B1, the top's own registers at 924.3 / 517.2 ps
+
+Layout-4 took the same 14 buffers and read +31.7 ps of flat shift hold at SS
+and +10.5 ps at FF.
 
 Each of the top's eight chains also ends in a lockup latch, the stitching's
 lockup cell (``DLLx1``) on the clock of the chain's last flop. So
@@ -538,7 +560,8 @@ rising edge, and the latch opens at 5 ns.
 
 Release 1.1 held these eight outputs instead, with a hold pad of 120 ps for
 the top's repair that was sized on a flat gap of 102 to 106 ps. The pad was
-dropped after the first two layouts of 1.2.
+dropped after the first two layouts of 1.2. The five layouts of 1.2 (run
+``insertion-2``) went as follows, and layout-5 is the flow as given here.
 
 =========  ======================  ===============  =================================================
 Layout     Chain outputs           Top's own shift  Result
@@ -549,7 +572,14 @@ layout-1   370 ps hold pad, from   none             hold repair left ``scan_out[
 layout-2   lockup latches          none             flat shift hold -104.8 ps at SS (441 endpoints)
                                                     and -59.3 ps at FF into the partitions, flat
                                                     functional bound -52.0 ps at SS
-layout-3   lockup latches          17 BUFx12        top's own mean 987.0 ps, partitions' 985.7 ps
+layout-3   lockup latches          17 BUFx12, at    top's own mean 987.0 ps, partitions' 985.7 ps at
+                                   SS               SS, flat shift hold -22.7 ps at FF on the chain
+                                                    inputs
+layout-4   lockup latches          14 BUFx12, at    flat shift hold +31.7 ps at SS and +10.5 ps at
+                                   SS and FF        FF, sign-off's electrical check failed the
+                                                    ``core_clk`` port with two loads
+layout-5   lockup latches          14 BUFx12, at    released, the second mux fed from the first,
+                                   SS and FF        top's electrical check 13 of 13
 =========  ======================  ===============  =================================================
 
 Layout-2 showed that the gap does not stop at the chain outputs. Its worst
@@ -563,7 +593,8 @@ had padded the chain inputs against the top's own mean, 355 ps before the
 flat one. No pad on eight ports covers these paths, and the balance removes
 the gap on all of them. Flat shift setup and hold at SS and FF
 (``make flat-timing``) and the capture timing check (``make capture-timing``)
-cover them. The layouts are recorded in ``release-1-2`` and ``insertion-2``.
+cover them. The layouts are recorded in ``insertion-2``, and ``release-1-2``
+repeats layout-5.
 
 Targets of release 1.2
 ----------------------
@@ -594,29 +625,34 @@ power on the workload, TT               lane 22.9 mW, block 170 mW      sign-off
 top static drop                         at most 2.0% per rail           sign-off's IR check
 ======================================  ==============================  ==========================
 
-Layout-2 was checked flat, and sign-off's slack, electrical and clocks
-checks were run on its top. Its clock figures meet every clock target above.
+Layout-2 and layout-4 were checked flat, and sign-off's slack, electrical
+and clocks checks were run on their tops. Layout-4 met every flat check and
+target. Its figures below come from ``insertion-2``, which gives no flat
+``core_clk`` skew or sign-off slack for it.
 
-========================================  ====================  ==============
-Figure on layout-2                        Measured              Target
-========================================  ====================  ==============
-flat ``core_clk`` insertion, SS           404.7 ps              450 ps
-partitions' ``core_clk`` trees from       167.6 to 172.1 ps     200 ps
+========================================  ====================  ====================  ==============
+Figure                                    layout-2              layout-4              Target
+========================================  ====================  ====================  ==============
+flat ``core_clk`` insertion, SS           404.7 ps              376.5 ps              450 ps
+partitions' ``core_clk`` trees from       167.6 to 172.1 ps     169.7 to 172.8 ps     200 ps
 their pins, flat
-``lane_clk`` insertion and skew           303.5 ps and 43.1 ps  350 and 80 ps
-``core_clk`` skew, flat                   30.9 ps               100 ps
-top's sign-off setup, worst               +37.8 ps              +10 ps
-top's sign-off hold, worst                +9.3 ps               +5 ps
-flat ``pe`` and trims from the pin, SS    +68.0 ps              +70 ps
-flat setup, functional mode, SS           -52.0 ps              +10 ps
-flat hold, shift mode, SS and FF          -104.8 and -59.3 ps   +5 ps
-========================================  ====================  ==============
+``lane_clk`` insertion and skew           303.5 ps and 43.1 ps  305.5 ps and 64.1 ps  350 and 80 ps
+``core_clk`` skew, flat                   30.9 ps                                     100 ps
+top's sign-off setup, worst               +37.8 ps                                    +10 ps
+top's sign-off hold, worst                +9.3 ps                                     +5 ps
+flat ``pe`` and trims from the pin, SS    +68.0 ps              +75.7 ps              +70 ps
+flat setup, functional mode, SS           -52.0 ps              +18.8 ps              +10 ps
+flat hold, functional mode, SS and FF                           +31.7 and +10.5 ps    +5 ps
+flat hold, shift mode, SS and FF          -104.8 and -59.3 ps   +31.7 and +10.5 ps    +5 ps
+========================================  ====================  ====================  ==============
 
-The flat setup and hold misses are the shift gap of the top (Shift balance
-at the top). In layout-2 the ``pe`` and trim registers had not yet left their
-leaves, because the twins were hung on the leaf nets themselves. Layout-2 was
-therefore not a release candidate. The figures of layout-3 are given in
-``release-1-2``.
+Layout-2's flat setup and hold misses are the shift gap of the top (Shift
+balance at the top). Its ``pe`` and trim registers had not yet left their
+leaves, because the twins were hung on the leaf nets themselves. Layout-4's
+``lane_clk`` skew rose because these registers now lead the mean by about
+26 ps. Layout-4 still failed sign-off's electrical check at the ``core_clk``
+port (Clocks, above). The release build (``release-1-2``) repeats layout-5 and
+gives its figures.
 
 Sample capture
 --------------
@@ -824,8 +860,9 @@ Sign-off holds every port register within 47 ps (5% of the period) of the
 mean at SS and at FF, and the 7 ps between are left for extraction. A whole
 tree level was worth 46 to 60 ps here, too early for that rule, and the
 parent's level only 0 to 10 ps, so 1.0.1's arrival of 243.7 ps is not the
-aim. In layout-3 every group took a BUFx2 ahead of a BUFx12, and the four
-groups sit 22.5, 23.6, 25.8 and 25.9 ps ahead of the mean.
+aim. In layout-3, whose lane layout-4 and layout-5 keep, every group took a
+BUFx2 ahead of a BUFx12, and the four groups sit 22.5, 23.6, 25.8 and
+25.9 ps ahead of the mean.
 
 The paths into these registers lose what the outputs gain. The worst of them,
 from ``partial_carry`` into ``pe[6]``, read +56.1 ps at SS in the lane's
@@ -1132,9 +1169,10 @@ The step groups by count and reads no slew, so nothing in the flow holds
 these nets to its slew margin of 15% below sign-off's limit (0.272 ns at
 SS). The flow's stage reports list every pin over the slew limit, and in
 layout-3 they are empty at both levels. Sign-off's electrical check passed 13
-of 13 on layout-2's top, where the worst slew in either mode at SS was
-0.137 ns at a tree buffer's input (``scan_en_tree5657/A``). The lane's tree
-goes through sign-off's electrical check in ``release-1-2``.
+of 13 on the tops of layout-2 and layout-5. The worst slew in either mode at
+SS was 0.137 ns and 0.206 ns, each at a tree buffer's input
+(``scan_en_tree5657/A`` and ``scan_en_tree5212/A``). The lane's tree goes
+through sign-off's electrical check in ``release-1-2``.
 
 Resets
 ======

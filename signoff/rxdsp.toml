@@ -166,3 +166,11 @@ fails = "bench:run/test=histogram"
 [[fault]]
 patch = "tests/cases/faults/skews_stuck1_lane3.patch"
 fails = "bench:run/test=histogram"
+
+# The top's own eight chains end in a lockup latch on the last flop's clock, which holds
+# scan_out[64..71] into the low phase of scan_clk. The block's flat mean arrival, which
+# the chain ports count from, is set by the partitions' registers.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "terminal lockup latches of the top's scan chains, transparent while scan_clk is low; no functional path is timed through them in the functional mode beyond the 700 ps bound of the static scan outputs"

@@ -9,7 +9,7 @@ own hazards) and reported only faults that they could show. The first
 reading found R1 to R12 and a second reading found C1 to C6. A reading of
 the lane's clock gating for release 1.1 found G1 to G19, and a reading of the
 clock trees of release 1.2 found T1 to T11, to which the layouts of 1.2
-added T12. The design as specified in
+added T12 and the release build T13. The design as specified in
 ``interface.rst`` and ``plan.rst`` carries every fix below, except where a
 row says that the flow must still change.
 
@@ -236,18 +236,23 @@ the check named must pass on the rebuilt lane before the finding is closed.
        ungated tree 60 ps later would pass that and leave ``pe`` and the
        trims at -17 to +3 ps of their +43.2 ps setup margin.
      - serious
-     - Open. The plan requires the ungated tree to keep its arrival at the
-       port registers and lists the acceptance after the tree: sample and
-       ``pe`` and trim slack at SS and FF, the port registers' offset from
-       the mean, 350 ps and 80 ps. The acceptance passes, but the rule was
+     - Closed in release 1.2. The plan requires the ungated tree to keep its
+       arrival at the port registers and lists the acceptance after the
+       tree: sample and ``pe`` and trim slack at SS and FF, the port
+       registers' offset from the mean, 350 ps and 80 ps. In 1.1 the rule was
        not kept (insertion-1): the gated tree has one level more, and the
-       port registers see the clock 38.4 ps later at SS than in 1.0.1.
+       port registers saw the clock 38.4 ps later at SS than in 1.0.1. In
+       1.2 the ``pe`` and trim registers take a branch of their own (T2),
+       and their clock arrives at 241.4 ps flat at SS against 243.7 ps in
+       1.0.1 (insertion-2).
      - after layout: ``make flat-timing``, ``make check-clocks``,
        ``make lane-budgets`` and sign-off's clocks check, at SS and FF
        Result (release-1-1): flat ``pe`` and trims +52.6 ps at SS, sample
        window +184.8 ps setup and +129.3 ps hold, every budget and
        sign-off's clocks check pass at SS and FF. Flat ``pe`` lost
-       24.4 ps of its 1.0.1 margin (+77.0 ps) to the later clock.
+       24.4 ps of its 1.0.1 margin (+77.0 ps) to the later clock. Result
+       (release-1-2): flat ``pe`` and trims +77.8 ps at SS, sample window
+       +113.4 ps setup and +137.2 ps hold at SS, every check passing.
    * - G2
      - Balancing across a gate depends on the tree builder, not on its skew
        target. Unbalanced, a gated flop comes 100 to 150 ps late, over the
@@ -687,3 +692,16 @@ of the top come from release 1.1.2 and from the layout trial of run
      - ``insertion-2``, and ``release-1-2``: ``make flat-timing`` shift
        hold and functional setup at SS and FF, ``make capture-timing``, and
        sign-off at both levels
+   * - T13
+     - Flat shift hold at FF on the top's chain inputs in the release build.
+       Release-1-2 read +4.6 ps against the +5 ps target on ``scan_in``
+       into ``u_align.dec_data[172]``, where layout-4 had read +10.5 ps. The
+       top repairs hold to 5 ps on the flow's wires, and sign-off's
+       extraction with the block's mean reads a few ps less, as the lane's
+       12 ps margin already allows for.
+     - minor
+     - Open, in ``signoff/pending``. A hold margin of 12 ps at the top, tried
+       on the layout of release 1.2 from its clock tree on, read +12.1 ps at
+       FF in both modes and kept flat setup at +28.3 ps (SS). It is not in a
+       signed-off release yet.
+     - ``release-1-2`` (Next)

@@ -57,3 +57,9 @@ release-1-1-2,rxdsp,signoff,0.0424,0.0000,0.0067,0,0,45948
 ci-4,both,ci,,,,,,
 checks-8,rxdsp_lane,flat,0.0209,0.0000,0.0131,,,
 checks-8,rxdsp,flat,0.0209,0.0000,0.0119,,,
+insertion-2,rxdsp,signoff,0.0254,0.0000,0.0107,,,
+insertion-2,rxdsp_lane,signoff,0.0448,0.0000,0.0114,,,
+insertion-2,rxdsp,flat,0.0188,0.0000,0.0105,,,
+release-1-2,rxdsp_lane,signoff,0.0448,0.0000,0.0114,0,0,6487
+release-1-2,rxdsp,signoff,0.0497,0.0000,0.0099,0,0,46131
+release-1-2,rxdsp,flat,0.0417,0.0000,0.0046,,,

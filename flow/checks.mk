@@ -103,14 +103,15 @@ check-latency: $(CHECK_INPUTS)
 # The partition's lane budgets against the top's delays between the block and partition
 # pins, on the routed top and the partition's views
 LANE_INTERFACES ?= constraints/rxdsp_lane.interfaces.sdc
-budget_session = CORNER=$(1) REPORT=$(2) LANE_VIEWS=$(abspath $(LANE_VIEWS)) TPRAM_VIEWS=$(abspath $(TPRAM_VIEWS)) \
+LANE_SETTINGS ?= flow/rxdsp_lane.cfg.tcl
+budget_session = CORNER=$(1) REPORT=$(2) PARTITION_SETTINGS=$(4) PARTITION_CLOCKS=constraints/rxdsp_lane.func.views.sdc LANE_VIEWS=$(abspath $(LANE_VIEWS)) TPRAM_VIEWS=$(abspath $(TPRAM_VIEWS)) \
   TOP_NETLIST=$(BUILD)/rxdsp/6_final.v TOP_PARASITICS=$(BUILD)/rxdsp/6_final.spef SDC_FILE=constraints/rxdsp.func.sdc \
   PARTITION_INTERFACES=$(3) THREADS=$(CHECK_THREADS) $(PNR_SHELL) scripts/lane_budgets.tcl > "$$(echo $(2) | sed 's/rpt$$/log/')" 2>&1
 lane-budgets:
 	@mkdir -p $(CHECKS); status=0; \
 	for corner in $(CHECK_CORNERS); do \
 	  report=$(CHECKS)/budgets.$$corner.rpt; \
-	  if $(call budget_session,$$corner,$$report,$(LANE_INTERFACES)); then \
+	  if $(call budget_session,$$corner,$$report,$(LANE_INTERFACES),$(LANE_SETTINGS)); then \
 	    echo "budgets: $$corner passed"; \
 	  else \
 	    echo "budgets: $$corner FAILED, see $$report and its log"; status=1; \
@@ -133,14 +134,17 @@ check-tests:
 	    echo "$$case failed its bad input, as it must"; \
 	  fi; \
 	done; \
-	report=$(CHECKS)/cases/lane_budgets.rpt; \
-	if $(call budget_session,SS,$$report,tests/cases/lane_budgets/rxdsp_lane.interfaces.sdc); then \
-	  echo "lane_budgets passed its bad input"; status=1; \
-	elif grep -q '^Error' $(CHECKS)/cases/lane_budgets.log; then \
-	  echo "lane_budgets could not run, see $(CHECKS)/cases/lane_budgets.log"; status=1; \
-	else \
-	  echo "lane_budgets failed its bad input, as it must"; \
-	fi; exit $$status
+	for item in budgets:tests/cases/lane_budgets/rxdsp_lane.interfaces.sdc:$(LANE_SETTINGS) \
+	  targets:$(LANE_INTERFACES):tests/cases/lane_budgets/rxdsp_lane.cfg.tcl; do \
+	  case=lane_budgets_$${item%%:*}; files=$${item#*:}; report=$(CHECKS)/cases/$$case.rpt; \
+	  if $(call budget_session,SS,$$report,$${files%%:*},$${files#*:}); then \
+	    echo "$$case passed its bad input"; status=1; \
+	  elif grep -q '^Error' $(CHECKS)/cases/$$case.log; then \
+	    echo "$$case could not run, see $(CHECKS)/cases/$$case.log"; status=1; \
+	  else \
+	    echo "$$case failed its bad input, as it must"; \
+	  fi; \
+	done; exit $$status
 
 # equivalence of the last netlist of the layout's part of continuous integration
 $(BUILD)/rxdsp_lane/4_place.v: $(BUILD)/rxdsp_lane/4_place.odb scripts/write_netlist.tcl

@@ -112,9 +112,10 @@ proc drc_count {report} {
   return $count
 }
 
-# Output budgets of a partition as the top times them, from the clock at the partition pin:
-# the view's arcs hold the partition's own tree, which the mean-referred SDC leaves out.
-# Repair aims at them; sign-off and the views keep to the SDC.
+# Repair targets of a level's own for outputs, in ps after the clock edge at the pin
+# ({ports arrival ...} in pin_arrivals), set where repair should aim before the constraint's
+# budget; sign-off and the views keep to the SDC. make lane-budgets fails one that is later
+# than the constraint's.
 proc pin_arrival_budgets {} {
   if {![info exists ::pin_arrivals]} { return }
   set latency [mean_clock_arrival $::pin_clock SS]

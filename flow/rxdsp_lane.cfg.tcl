@@ -85,8 +85,7 @@ set layer_adjustments {M2-M6 0.25}
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # budgets at the top
-# The latest arrival of pe and trim after the lane clock edge at the partition pin, in ps:
-# the top's budget (493 ps after uncertainty) less 15 ps for its wires.
+# pe and the trims are repaired to the constraint's own budget: an output delay of 470 ps
+# from lane_clk at the partition pin (constraints/rxdsp_lane.interfaces.sdc), so 443 ps after
+# the 28 ps of uncertainty. The flow sets no target of its own on them (pin_arrivals).
 set pin_clock lane_clk
-set setup_uncertainty 28
-set pin_arrivals {{pe* trim_valid trim_index* trim_value*} 478}

@@ -121,6 +121,33 @@ foreach {name command side ports derived} [list \
   if {!$holds} { incr failing }
   puts $report [format "%-20s %9.1f %9.1f  %s" $name $derived $given [expr {$holds ? "holds" : "MISSED"}]]
 }
+
+# The partition flow's own repair targets for pe and the trims (pin_arrivals in its
+# settings) may come before the constraint's budget, never after it.
+set views_sdc [read [open [need $::env(PARTITION_CLOCKS)]]]
+if {![regexp -line {^set_clock_uncertainty -setup (\S+) \[all_clocks\]$} $views_sdc -> uncertainty]} {
+  error "no setup uncertainty on all clocks in $::env(PARTITION_CLOCKS)"
+}
+if {![regexp -line {^create_clock -name lane_clk -period (\S+) } $views_sdc -> period]} {
+  error "no lane_clk in $::env(PARTITION_CLOCKS)"
+}
+regexp -line {^set_output_delay -clock lane_clk -max (\S+) \$lane_outputs$} $sdc_text -> given
+set budget [expr {$period - $uncertainty - $given}]
+set settings [interp create]
+$settings eval [list source [need $::env(PARTITION_SETTINGS)]]
+set targets [$settings eval {expr {[info exists pin_arrivals] ? $pin_arrivals : {}}}]
+interp delete $settings
+puts $report ""
+puts $report [format "The partition flow's repair targets against the constraint's %.1f ps" $budget]
+puts $report ""
+if {![llength $targets]} {
+  puts $report "none: repair aims at the constraint"
+}
+foreach {ports arrival} $targets {
+  set holds [expr {$arrival <= $budget}]
+  if {!$holds} { incr failing }
+  puts $report [format "%-40s %9.1f  %s" $ports $arrival [expr {$holds ? "holds" : "LATER"}]]
+}
 close $report
-puts "lane_budgets: $corner: $failing partition budgets looser than the top leaves"
+puts "lane_budgets: $corner: $failing partition budgets or repair targets looser than the top leaves"
 if {$failing} { exit 1 }

@@ -150,7 +150,10 @@ set slew_margin 15
 # The scan clock's way from its pin to the root muxes and partitions is no tree in the
 # functional mode, so only a length limit gets it buffered.
 set max_wire_length 60
-set hold_margin 5
+# Sign-off's extraction reads hold a few ps below the flow's, and flat timing reads the top's
+# chain inputs below that (+4.6 ps at FF in release-1-2 with a 5 ps margin): hold is repaired
+# to 12 ps, as in the lane.
+set hold_margin 12
 # Hold repair pads the sample nets with two buffers each (58 ps at SS), although their hold
 # slack is over 200 ps at both corners: a falling-edge flop takes them half a period after
 # launch. Each buffer comes off the flat setup of the sample capture, which the partition's

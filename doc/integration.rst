@@ -161,7 +161,8 @@ each level and flat by ``make flat-timing``. On the layouts of release 1.0
 (run checks-7, flat at SS and FF) the sample capture has at least 44.8 ps
 of setup slack and 193.7 ps of hold slack, and ``pe`` and the trims at least
 77.0 ps of setup slack and 176.9 ps of hold slack. A gain trim is one cycle
-of ``laneN_trim_valid`` with its index and value.
+of ``laneN_trim_valid`` with its index and value. One step of a trim is
+assumed to change that sub-converter's gain by 1/256.
 
 The AFE slice as the block assumes it is given by three views in
 ``views/afe/``. ``rxdsp_afe.lef`` and ``rxdsp_afe.lib`` are written by

@@ -331,8 +331,9 @@ both crossings resolve late and 10 with the core tree's extra insertion.
 =========================================  ==================================
 Event                                      Seen at the ports
 =========================================  ==================================
-``core_rst_n`` falls                       ``cfg_in_ready`` and ``dec_valid``
-                                           low within 5 core edges
+``core_rst_n`` falls                       ``cfg_in_ready``, ``cfg_out_valid``
+                                           and ``dec_valid`` low within 5 core
+                                           edges
 ``laneN_rst_n`` falls                      ``laneN_pe`` 0 and
                                            ``laneN_trim_valid`` low within 5
                                            lane edges
@@ -361,7 +362,8 @@ Configuration packets
 =====================
 
 Packets arrive on ``cfg_in`` and responses leave on ``cfg_out``. A word
-moves when valid and ready are both high. The decoder takes one packet at a
+moves when valid and ready are both high. Once ``cfg_out_valid`` is high, it
+stays high and ``cfg_out_data`` stays unchanged until the word moves. The decoder takes one packet at a
 time and returns exactly one response for each, in order.
 
 Header word:
@@ -442,11 +444,12 @@ Address  Name               Type  Reset       Bits
 0x004    ``MARKER_LO``      RW    0           marker symbols 0-15 (bits 31:0)
 0x005    ``MARKER_HI``      RW    0           marker symbols 16-24 (bits 17:0)
 0x006    ``MASK_LO``        RW    0           marker mask, 1 compares the bit
-0x007    ``MASK_HI``        RW    0
+0x007    ``MASK_HI``        RW    0           marker mask symbols 16-24 (bits 17:0)
 0x008    ``MARKER_PERIOD``  RW    3200        marker period in symbols, 19:0
 0x009    ``RECENTER``       WO    -           3:0 restart lane N's continuous buffers
 0x00A    ``STATUS``         RO    -           3:0 lane locked, 4 aligned,
-                                              11:8 lane waits for reload,
+                                              11:8 ``status_reload`` of lane N (0
+                                              while its buffers are held in reset),
                                               15:12 lane buffers running
 0x010    ``SLIPS0``         RO    0           slips of lane 0, 16 bits, saturating
 0x011    ``SLIPS1``         RO    0
@@ -510,7 +513,8 @@ four markers out in the same cycle. From then on ``dec_valid`` is 1 and
 each is checked where predicted.
 
 Alignment ends (``dec_valid`` 0, search again) on: a lane's marker not
-where predicted, a slip of any lane, a reset of any lane or of the core, a
+where predicted, a slip of any lane, a RECENTER of any lane, a reset of any
+lane or of the core, a
 write to ``MARKER_*``, ``MASK_*`` or ``MARKER_PERIOD``, or alignment enable
 set to 0. A missing marker, a slip or a lane's buffer stopping unlocks that
 lane alone, and the others stay locked. ``dec_data`` is 0 while

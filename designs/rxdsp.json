@@ -124,7 +124,7 @@
       "+test=wander",
       "+test=adapt",
       "+test=histogram",
-      "+test=save_restore",
+      "+test=save_restore,save_held",
       "+test=marker",
       "+test=datapath",
       "+test=model"

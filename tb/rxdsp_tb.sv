@@ -114,6 +114,10 @@ module rxdsp_tb;
   longint valid_cycles;
   longint cycles_since_first;
   string test_name;
+  string test_names[$];
+  string running_test = "";
+  int test_serial = 0;
+  bit test_done;
   bit set_up = 1'b0;
 
   // Clock generation on absolute times, so that rounding never accumulates
@@ -2606,6 +2610,170 @@ module rxdsp_tb;
     out_ready_percent = 100;
   endtask
 
+  // Configuration access timed from the core cycle that takes its last word to the one
+  // that takes its last response word
+  longint access_taken;
+  int access_latency;
+  logic [31:0] access_data;
+  bit access_done;
+
+  task automatic timed_access(int op, int lane, int address, logic [31:0] value);
+    int tag;
+    access_taken = -1;
+    tag = $urandom_range(255);
+    send_word(header(op, lane, tag, address, 0));
+    if (has_data(op))
+      send_word(value);
+    access_taken = core_cycle;
+    check_response(op, lane, tag, address, 0, access_data);
+    access_latency = int'(core_cycle - access_taken);
+  endtask
+
+  // The same access judged against a bound. When it has not been answered in time, the
+  // lane named as held is let out of reset, since the port may wait for it, and the
+  // access is then completed, so that the test goes on with the stream in step.
+  task automatic bounded_access(int op, int lane, int address, logic [31:0] value, int bound, int held_lane,
+                                string what, output logic [31:0] data);
+    longint start;
+    access_done = 1'b0;
+    fork
+      begin
+        timed_access(op, lane, address, value);
+        access_done = 1'b1;
+      end
+    join_none
+    start = core_cycle;
+    while (!access_done && core_cycle < start + bound + 4)
+      cycles(1);
+    if (!access_done) begin
+      if (access_taken < 0)
+        fail($sformatf("%s: cfg_in_ready low for %0d cycles, the packet was not taken", what, bound + 4));
+      else
+        fail($sformatf("%s: no response within %0d cycles of its last word", what, bound));
+      if (held_lane >= 0 && lane_rst_n[held_lane] === 1'b0)
+        lane_reset_release(held_lane);
+      wait (access_done);
+      $display("NOTE %s: answered %0d cycles after its last word", what, access_latency);
+    end else if (access_latency > bound) begin
+      fail($sformatf("%s: answered %0d cycles after its last word, bound %0d", what, access_latency, bound));
+    end
+    data = access_data;
+  endtask
+
+  // the AFE's trims against the accumulators, in one line for the lane
+  task automatic trims_hold(int lane, string what);
+    int wrong;
+    int first;
+    wrong = 0;
+    first = -1;
+    for (int i = 0; i < 50; i++)
+      if (afe_trim(lane, i) != trim_expect[lane][i]) begin
+        wrong++;
+        if (first < 0)
+          first = i;
+      end
+    if (wrong > 0)
+      fail($sformatf("lane %0d: %0d AFE trims differ from the accumulators %s, trim %0d is %0d against %0d", lane,
+                     wrong, what, first, afe_trim(lane, first), trim_expect[lane][first]));
+  endtask
+
+  // Saves that meet a lane reset. A save copies every accumulator as it holds it, and
+  // one answered while the lane is held, or under way when the reset comes, is no exception.
+  task automatic save_check(int lane, int saved[156], int earlier[156], string what);
+    logic [31:0] value;
+    logic [31:0] unused;
+    int wrong;
+    for (int i = 50; i < 100; i++) begin
+      trim_previous[lane][i - 50] = trim_expect[lane][i - 50];
+      trim_expect[lane][i - 50] = int'($signed(8'(saved[i])));
+    end
+    bounded_access(OP_RESTORE, lane, 0, '0, SAVE_CYCLES, -1, $sformatf("restore to lane %0d", lane), unused);
+    wrong = 0;
+    for (int i = 0; i < 156; i++) begin
+      coef_read(lane, i, value);
+      if (value !== {8'(saved[i]), 24'd0}) begin
+        wrong++;
+        if (wrong <= 4)
+          fail($sformatf("lane %0d coefficient %0d restored as %0d, where its accumulator held %0d at a save %s%s", lane,
+                         i, coef_value(value), $signed(8'(saved[i])), what,
+                         (value[31:24] == 8'(earlier[i])) ? " (the value of the save before)" : ""));
+      end
+    end
+    if (wrong > 0)
+      fail($sformatf("lane %0d: %0d of 156 words of a save %s were not written into its saved set", lane, wrong,
+                     what));
+    cycles(60);
+    trims_hold(lane, $sformatf("after the restore of a save %s", what));
+  endtask
+
+  task automatic write_set(int lane, int values[156]);
+    for (int i = 0; i < 156; i++)
+      coef_write(lane, i, values[i]);
+  endtask
+
+  task automatic test_save_held();
+    int lane;
+    int first[156];
+    int second[156];
+    int third[156];
+    logic [31:0] unused;
+    int tag;
+    longint sent;
+    int mark;
+    skew_ps = '{7700, 0, 3500, 12100};
+    clear_impairments();
+    power_up();
+
+    // save answered while the lane is held in reset
+    lane = $urandom_range(3);
+    for (int i = 0; i < 156; i++) begin
+      first[i] = 11;
+      second[i] = 51;
+      third[i] = 91;
+    end
+    write_set(lane, first);
+    bounded_access(OP_SAVE, lane, 0, '0, SAVE_CYCLES, -1, $sformatf("save of running lane %0d", lane), unused);
+    write_set(lane, second);
+    mark = trim_count[lane];
+    lane_reset_assert(lane);
+    repeat (20)
+      lane_edge(lane);
+    cycles(1);
+    bounded_access(OP_SAVE, lane, 0, '0, SAVE_CYCLES, lane, $sformatf("save of lane %0d held in reset", lane),
+                   unused);
+    if (lane_rst_n[lane] === 1'b0)
+      lane_reset_release(lane);
+    wait_trims(lane, mark + 50, 3000);
+    cycles(60);
+    write_set(lane, third);
+    save_check(lane, second, first, "answered while the lane was held in reset");
+
+    // saves under way when a lane reset comes, at several points of the save
+    for (int round = 0; round < 3; round++) begin
+      lane = (lane + 1) % LANES;
+      for (int i = 0; i < 156; i++) begin
+        first[i] = random_between(-100, 100);
+        second[i] = first[i] + 1 + $urandom_range(60);
+      end
+      write_set(lane, first);
+      bounded_access(OP_SAVE, lane, 0, '0, SAVE_CYCLES, -1, $sformatf("save of running lane %0d", lane), unused);
+      write_set(lane, second);
+      tag = $urandom_range(255);
+      send_word(header(OP_SAVE, lane, tag, 0, 0));
+      sent = core_cycle;
+      cycles(20 + round * 150 + $urandom_range(100));
+      mark = trim_count[lane];
+      lane_reset_pulse(lane, random_between(16, 40) * period_ps);
+      check_response(OP_SAVE, lane, tag, 0, 0, unused);
+      if (core_cycle - sent > SAVE_CYCLES)
+        fail($sformatf("save of lane %0d answered after %0d cycles", lane, core_cycle - sent));
+      wait_trims(lane, mark + 50, 3000);
+      cycles(60);
+      save_check(lane, second, first, "under way when the lane was reset");
+    end
+  endtask
+
+
 
   initial begin
     real period_ns;
@@ -2681,13 +2849,79 @@ module rxdsp_tb;
     join_none
 
     $display("NOTE test %s, period %0d ps, stream seed %0d", test_name, period_ps, stream_seed);
-    if (!(test_name inside {"workload", "config", "lane_reset", "core_reset", "reset_sweep", "wander", "adapt",
-                            "histogram", "save_restore", "marker", "datapath", "model"})) begin
-      fail($sformatf("unknown test %s", test_name));
-      finish_test();
-    end
+    split_tests();
+    foreach (test_names[t])
+      if (!(test_names[t] inside {"workload", "config", "lane_reset", "core_reset", "reset_sweep", "wander", "adapt",
+                                  "histogram", "save_restore", "marker", "datapath", "model", "save_held"})) begin
+        fail($sformatf("unknown test %s", test_names[t]));
+        finish_test();
+      end
     set_up = 1'b1;
   end
+
+  // A run may name several tests, as +test=first,second. Each after the first starts
+  // from every reset asserted, as the first does.
+  function automatic void split_tests();
+    int start;
+    start = 0;
+    for (int k = 0; k <= test_name.len(); k++)
+      if (k == test_name.len() || test_name[k] == ",") begin
+        test_names.push_back(test_name.substr(start, k - 1));
+        start = k + 1;
+      end
+  endfunction
+
+  task automatic restart();
+    check_enable = 1'b0;
+    check_hold = 1'b0;
+    trim_value_check = 1'b0;
+    wander_on = 1'b0;
+    pattern_mode = 0;
+    out_ready_percent = 100;
+    for (int n = 0; n < LANES; n++) begin
+      vector_on[n] = 1'b0;
+      level_on[n] = 1'b0;
+      probe_symbol[n] = -1;
+      missing_marker[n] = -1;
+    end
+    clear_impairments();
+    core_reset_assert();
+    for (int n = 0; n < LANES; n++)
+      lane_reset_assert(n);
+    cycles(RESET_CYCLES);
+    responses.delete();
+    expected_responses.delete();
+    for (int n = 0; n < LANES; n++)
+      for (int i = 0; i < 50; i++) begin
+        trim_expect[n][i] = 0;
+        trim_previous[n][i] = 0;
+      end
+  endtask
+
+  initial begin
+    wait (set_up);
+    foreach (test_names[t]) begin
+      if (t > 0)
+        restart();
+      test_done = 1'b0;
+      running_test = test_names[t];
+      test_serial++;
+      wait (test_done);
+    end
+    finish_test();
+  end
+
+  function automatic bit named(string name);
+    foreach (test_names[t])
+      if (test_names[t] == name)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic wait_test(string name);
+    while (running_test != name)
+      @(test_serial);
+  endtask
 
   task automatic finish_test();
     if (error_count == 0)
@@ -2700,100 +2934,121 @@ module rxdsp_tb;
   endtask
 
   // One process per test keeps each test's code apart when the simulator builds the bench;
-  // a single process calling all twelve compiles into one very large function.
+  // a single process calling all of them compiles into one very large function.
   initial begin
     wait (set_up);
-    if (test_name == "workload") begin
+    if (named("workload")) begin
+      wait_test("workload");
       test_workload();
-      finish_test();
+      test_done = 1'b1;
     end
   end
 
   initial begin
     wait (set_up);
-    if (test_name == "config") begin
+    if (named("config")) begin
+      wait_test("config");
       test_config();
-      finish_test();
+      test_done = 1'b1;
     end
   end
 
   initial begin
     wait (set_up);
-    if (test_name == "lane_reset") begin
+    if (named("lane_reset")) begin
+      wait_test("lane_reset");
       test_lane_reset();
-      finish_test();
+      test_done = 1'b1;
     end
   end
 
   initial begin
     wait (set_up);
-    if (test_name == "core_reset") begin
+    if (named("core_reset")) begin
+      wait_test("core_reset");
       test_core_reset();
-      finish_test();
+      test_done = 1'b1;
     end
   end
 
   initial begin
     wait (set_up);
-    if (test_name == "reset_sweep") begin
+    if (named("reset_sweep")) begin
+      wait_test("reset_sweep");
       test_reset_sweep();
-      finish_test();
+      test_done = 1'b1;
     end
   end
 
   initial begin
     wait (set_up);
-    if (test_name == "wander") begin
+    if (named("wander")) begin
+      wait_test("wander");
       test_wander();
-      finish_test();
+      test_done = 1'b1;
     end
   end
 
   initial begin
     wait (set_up);
-    if (test_name == "adapt") begin
+    if (named("adapt")) begin
+      wait_test("adapt");
       test_adapt();
-      finish_test();
+      test_done = 1'b1;
     end
   end
 
   initial begin
     wait (set_up);
-    if (test_name == "histogram") begin
+    if (named("histogram")) begin
+      wait_test("histogram");
       test_histogram();
-      finish_test();
+      test_done = 1'b1;
     end
   end
 
   initial begin
     wait (set_up);
-    if (test_name == "save_restore") begin
+    if (named("save_restore")) begin
+      wait_test("save_restore");
       test_save_restore();
-      finish_test();
+      test_done = 1'b1;
     end
   end
 
   initial begin
     wait (set_up);
-    if (test_name == "marker") begin
+    if (named("marker")) begin
+      wait_test("marker");
       test_marker();
-      finish_test();
+      test_done = 1'b1;
     end
   end
 
   initial begin
     wait (set_up);
-    if (test_name == "datapath") begin
+    if (named("datapath")) begin
+      wait_test("datapath");
       test_datapath();
-      finish_test();
+      test_done = 1'b1;
     end
   end
 
   initial begin
     wait (set_up);
-    if (test_name == "model") begin
+    if (named("model")) begin
+      wait_test("model");
       test_model();
-      finish_test();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (set_up);
+    if (named("save_held")) begin
+      wait_test("save_held");
+      test_save_held();
+      test_done = 1'b1;
     end
   end
 

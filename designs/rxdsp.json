@@ -123,7 +123,7 @@
       "+test=reset_sweep",
       "+test=wander",
       "+test=adapt",
-      "+test=histogram",
+      "+test=histogram,reset_records",
       "+test=save_restore,save_held",
       "+test=marker",
       "+test=datapath",

@@ -2773,6 +2773,65 @@ module rxdsp_tb;
     end
   endtask
 
+  // Records after lane resets. Every sample at -7 gives z = -28, d = 1 and e = 4 at the
+  // reset values of the coefficients, so every record that the histogram counts is in bin 132.
+  localparam int RECORD_SAMPLE = -7;
+  localparam int RECORD_BIN = 132;
+  localparam int RECORD_RESETS = 12;
+
+  task automatic record_resets(int lane);
+    int mark;
+    for (int k = 0; k < RECORD_RESETS; k++) begin
+      mark = trim_count[lane];
+      lane_reset_pulse(lane, random_between(RESET_CYCLES, 56) * period_ps);
+      wait_trims(lane, mark + 50, 3000);
+      cycles(random_between(50, 200));
+    end
+  endtask
+
+  task automatic test_reset_records();
+    logic [31:0] count;
+    int counted;
+    int stray;
+    skew_ps = '{0, 5900, 1300, 8300};
+    clear_impairments();
+    power_up();
+    for (int n = 0; n < LANES; n++) begin
+      level_sample[n] = 6'(RECORD_SAMPLE);
+      level_on[n] = 1'b1;
+    end
+    cycles(100);
+    reg_write(REG_CONTROL, CONTROL_HIST);
+    fork
+      record_resets(0);
+      record_resets(1);
+      record_resets(2);
+      record_resets(3);
+    join
+    reg_write(REG_CONTROL, 0);
+    cycles(20);
+    for (int n = 0; n < LANES; n++) begin
+      counted = 0;
+      stray = 0;
+      for (int b = 0; b < 256; b++) begin
+        hist_read(n, b, 1'b0, count);
+        if (b == RECORD_BIN) begin
+          counted = int'(count);
+        end else if (count != 0) begin
+          stray += int'(count);
+          fail($sformatf("lane %0d bin %0d counts %0d after %0d lane resets with every sample at %0d, all belong in bin %0d",
+                         n, b, count, RECORD_RESETS, RECORD_SAMPLE, RECORD_BIN));
+        end
+      end
+      $display("NOTE lane %0d: %0d records in bin %0d", n, counted, RECORD_BIN);
+      if (counted == 0)
+        fail($sformatf("lane %0d: no record in bin %0d", n, RECORD_BIN));
+      if (stray > 0)
+        fail($sformatf("lane %0d: %0d records outside bin %0d, which only words from before the first word after a reset give",
+                       n, stray, RECORD_BIN));
+    end
+  endtask
+
 
 
   initial begin
@@ -2852,7 +2911,8 @@ module rxdsp_tb;
     split_tests();
     foreach (test_names[t])
       if (!(test_names[t] inside {"workload", "config", "lane_reset", "core_reset", "reset_sweep", "wander", "adapt",
-                                  "histogram", "save_restore", "marker", "datapath", "model", "save_held"})) begin
+                                  "histogram", "save_restore", "marker", "datapath", "model", "save_held",
+                                  "reset_records"})) begin
         fail($sformatf("unknown test %s", test_names[t]));
         finish_test();
       end
@@ -3048,6 +3108,15 @@ module rxdsp_tb;
     if (named("save_held")) begin
       wait_test("save_held");
       test_save_held();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (set_up);
+    if (named("reset_records")) begin
+      wait_test("reset_records");
+      test_reset_records();
       test_done = 1'b1;
     end
   end

@@ -259,7 +259,11 @@ coefficients   core->lane  16     8      4 bits   valid and not full
 A pointer is seen two to three cycles late on the other side.
 
 Continuous buffers. Both start together. Once both sides are out of reset,
-the lane writes one word every lane cycle. The core side reads nothing until
+the lane writes one word of each every lane cycle, the error record of word
+t with the decisions of word t + 2, since decisions leave the datapath two
+edges before the record. After a lane reset the first write holds the error
+record of the first word after the reset, so the decisions of the first two
+words are not delivered. The core side reads nothing until
 the synchronized write pointer shows a fill of 6 or more in both buffers,
 and from then on reads one word of each every core cycle, with
 ``dec_valid``, ``err_valid`` and ``status_running`` high. The true fill at

@@ -156,6 +156,12 @@ slip. The buffer bench saw the underflow at 5.3 words and the overflow at 6.1
 to 6.9 words. A slip or a ``recenter``
 restarts both continuous buffers at half depth.
 
+After a lane reset the start handshake can end while words from before the
+reset are still in the pipeline. The write side therefore also waits for a
+flag from the datapath, one register that rises with the first word's error
+record (the first position 0 at stage 10), so that neither buffer takes an
+earlier word.
+
 The coefficient buffer carries reloads at one update per cycle. A write is
 seen by the lane two to three cycles later, and the lane's read is seen by the
 core side two to three cycles after that, so an entry stays counted for at

@@ -39,6 +39,7 @@ module rxdsp_lane
   logic [UPDATE_BITS-1:0] update_data;
   logic [DEC_BITS-1:0]    dec_word;
   logic [RECORD_BITS-1:0] record;
+  logic                   record_valid;
 
   // clock roots
   rxdsp_clock_mux u_lane_clock_mux (
@@ -84,7 +85,8 @@ module rxdsp_lane
     .update_data  (update_data),
     .waiting      (),
     .dec_word     (dec_word),
-    .record       (record)
+    .record       (record),
+    .record_valid (record_valid)
   );
 
   // elastic buffers
@@ -93,6 +95,7 @@ module rxdsp_lane
     .lane_rst       (lane_rst),
     .dec_word       (dec_word),
     .record         (record),
+    .record_valid   (record_valid),
     .core_clk       (core_clock),
     .core_rst       (core_rst),
     .recenter       (recenter),

@@ -20,7 +20,8 @@ module rxdsp_lane_core
   input  logic [UPDATE_BITS-1:0] update_data,
   output logic waiting,
   output logic [DEC_BITS-1:0] dec_word,
-  output logic [RECORD_BITS-1:0] record
+  output logic [RECORD_BITS-1:0] record,
+  output logic record_valid
 );
 
   // coefficients
@@ -207,6 +208,18 @@ module rxdsp_lane_core
 
   always_ff @(posedge clk) begin
     record <= {subconverter, slicer_error, symbol_at_position, symbol_before_position, window_at_position[3], window_at_position[2], window_at_position[1], window_at_position[0]};
+  end
+
+  // first record after a lane reset
+  // A reset of nine cycles or more leaves position 24 in stages 2 to 10, so
+  // the first 0 at stage 10 belongs to the first word. The flag rises with
+  // that word's record and stays high until the next lane reset.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_valid <= 1'b0;
+    end else if (position[POSITION_STAGES] == 5'd0) begin
+      record_valid <= 1'b1;
+    end
   end
 
 endmodule

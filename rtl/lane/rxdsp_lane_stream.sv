@@ -9,6 +9,7 @@ module rxdsp_lane_stream
   input  logic                   lane_rst,
   input  logic [DEC_BITS-1:0]    dec_word,
   input  logic [RECORD_BITS-1:0] record,
+  input  logic                   record_valid,
   input  logic                   core_clk,
   input  logic                   core_rst,
   input  logic                   recenter,
@@ -25,6 +26,7 @@ module rxdsp_lane_stream
 
   logic       lane_clear;
   logic       lane_run;
+  logic       lane_active;
   logic       lane_write;
   logic       lane_full;
   logic       overflow;
@@ -78,9 +80,14 @@ module rxdsp_lane_stream
   );
 
   // lane side
+  // After a lane reset the handshake can let the lane side run while words
+  // from before the reset are still in the pipeline, so writing waits for the
+  // first word's record. That word's decisions have already passed, so the
+  // decision buffer starts with the third word.
+  assign lane_active = lane_run & record_valid;
   assign lane_full = decision_full | record_full;
-  assign overflow = lane_run & ~overflow_q & lane_full;
-  assign lane_write = lane_run & ~overflow_q & ~lane_full;
+  assign overflow = lane_active & ~overflow_q & lane_full;
+  assign lane_write = lane_active & ~overflow_q & ~lane_full;
 
   always_ff @(posedge lane_clk) begin
     if (lane_clear) begin

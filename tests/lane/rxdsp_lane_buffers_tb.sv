@@ -74,6 +74,7 @@ module rxdsp_lane_buffers_tb;
     .lane_rst       (lane_rst),
     .dec_word       (dec_word),
     .record         (record),
+    .record_valid   (1'b1),
     .core_clk       (core_clk),
     .core_rst       (core_rst),
     .recenter       (recenter),

@@ -22,6 +22,7 @@ module rxdsp_lane_stream_one_clock
     .lane_rst       (lane_rst),
     .dec_word       (dec_word),
     .record         (record),
+    .record_valid   (1'b1),
     .core_clk       (clk),
     .core_rst       (core_rst),
     .recenter       (recenter),

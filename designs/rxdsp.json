@@ -118,7 +118,7 @@
     "plusargs": [
       "+test=workload",
       "+test=config",
-      "+test=lane_reset",
+      "+test=lane_reset,lane_held",
       "+test=core_reset",
       "+test=reset_sweep",
       "+test=wander",

@@ -2677,6 +2677,293 @@ module rxdsp_tb;
                      wrong, what, first, afe_trim(lane, first), trim_expect[lane][first]));
   endtask
 
+  // Gain trims judged against the values that configuration set, from the access on.
+  // TRIM_FREE marks a sub-converter that is not judged.
+  localparam int TRIM_FREE = 1000;
+  int watch_lane = -1;
+  int watch_value[50];
+  int watch_seen[50];
+  int watch_wrong[50];
+  int watch_last[50];
+
+  for (genvar n = 0; n < LANES; n++) begin : g_trim_watch
+    always @(posedge lane_clk[n]) begin
+      if (judge && watch_lane == n && trim_valid[n] === 1'b1 && trim_index[n] < 6'd50) begin
+        automatic int i = int'(trim_index[n]);
+        if (watch_value[i] != TRIM_FREE) begin
+          watch_seen[i]++;
+          if (int'($signed(trim_value[n])) != watch_value[i]) begin
+            watch_wrong[i]++;
+            watch_last[i] = int'($signed(trim_value[n]));
+          end
+        end
+      end
+    end
+  end
+
+  task automatic watch_start(int lane);
+    watch_lane = -1;
+    for (int i = 0; i < 50; i++) begin
+      watch_value[i] = TRIM_FREE;
+      watch_seen[i] = 0;
+      watch_wrong[i] = 0;
+    end
+    watch_lane = lane;
+  endtask
+
+  task automatic watch_end(string what);
+    int wrong;
+    int missing;
+    wrong = 0;
+    missing = 0;
+    for (int i = 0; i < 50; i++) begin
+      if (watch_value[i] == TRIM_FREE)
+        continue;
+      if (watch_wrong[i] > 0) begin
+        wrong++;
+        if (wrong <= 2)
+          fail($sformatf("lane %0d: trim %0d carried %0d after %s, the accumulator holds %0d", watch_lane, i,
+                         watch_last[i], what, watch_value[i]));
+      end else if (watch_seen[i] == 0) begin
+        missing++;
+        if (missing <= 2)
+          fail($sformatf("lane %0d: no trim %0d reached the AFE after %s", watch_lane, i, what));
+      end
+    end
+    if (wrong + missing > 2)
+      fail($sformatf("lane %0d: %0d trims with other values and %0d missing after %s", watch_lane, wrong, missing,
+                     what));
+    watch_lane = -1;
+  endtask
+
+  // Access to a lane held in reset or reloading
+  int held_model[LANES][156];
+  int held_bound[8];
+
+  task automatic held_model_write(int lane, int index, int value);
+    held_model[lane][index] = int'($signed(8'(value)));
+    if (index >= 50 && index < 100) begin
+      trim_previous[lane][index - 50] = trim_expect[lane][index - 50];
+      trim_expect[lane][index - 50] = int'($signed(8'(value)));
+    end
+  endtask
+
+  task automatic held_write(int lane, int index, int value, int held_lane, string what);
+    logic [31:0] unused;
+    held_model_write(lane, index, value);
+    bounded_access(OP_COEF_WRITE, lane, index, 32'(value & 'hff), held_bound[OP_COEF_WRITE], held_lane,
+                   $sformatf("%s, write of %0d to lane %0d coefficient %0d", what, value, lane, index), unused);
+  endtask
+
+  task automatic held_read(int lane, int index, int held_lane, string what);
+    logic [31:0] value;
+    bounded_access(OP_COEF_READ, lane, index, '0, held_bound[OP_COEF_READ], held_lane,
+                   $sformatf("%s, read of lane %0d coefficient %0d", what, lane, index), value);
+    if (value !== {8'(held_model[lane][index]), 24'd0})
+      fail($sformatf("%s: lane %0d coefficient %0d reads %h, expected %0d << 24", what, lane, index, value,
+                     held_model[lane][index]));
+  endtask
+
+  // Response times of a running lane: each access to a held or reloading lane must
+  // come within the slowest of these and one engine round of four cycles.
+  task automatic measure_bounds();
+    int ops[4] = '{OP_COEF_WRITE, OP_COEF_READ, OP_READ, OP_HIST};
+    for (int k = 0; k < 4; k++) begin
+      held_bound[ops[k]] = 0;
+      for (int n = 0; n < LANES; n++) begin
+        automatic int index = 50 + $urandom_range(49);
+        timed_access(ops[k], n, (ops[k] == OP_READ) ? REG_ID : (ops[k] == OP_HIST) ? 128 : index,
+                     32'(held_model[n][index] & 'hff));
+        if (access_latency > held_bound[ops[k]])
+          held_bound[ops[k]] = access_latency;
+      end
+      $display("NOTE op %0d answered within %0d cycles on running lanes", ops[k], held_bound[ops[k]]);
+      held_bound[ops[k]] += 4;
+    end
+    held_bound[OP_SAVE] = SAVE_CYCLES;
+    held_bound[OP_RESTORE] = SAVE_CYCLES;
+  endtask
+
+  // accesses to the other lanes and the registers, which a held lane must not block
+  task automatic other_accesses(int lane, string what);
+    int other;
+    int index;
+    logic [31:0] value;
+    other = (lane + 1 + $urandom_range(2)) % LANES;
+    index = 50 + $urandom_range(49);
+    bounded_access(OP_READ, other, REG_ID, '0, held_bound[OP_READ], lane, $sformatf("%s, ID read", what), value);
+    if (value !== 32'h5258_0001)
+      fail($sformatf("%s: ID reads %h", what, value));
+    held_write(other, index, random_between(-20, 20), lane, what);
+    held_read(other, index, lane, what);
+    bounded_access(OP_HIST, other, 128, '0, held_bound[OP_HIST], lane,
+                   $sformatf("%s, histogram read of lane %0d", what, other), value);
+  endtask
+
+  // ends the case's reset, if a late response has not ended it already, and waits for the reload
+  task automatic held_release(int lane, int mark);
+    if (lane_rst_n[lane] === 1'b0)
+      lane_reset_release(lane);
+    wait_trims(lane, mark + 50, 3000);
+    cycles(100);
+  endtask
+
+  // Case A: writes to a lane held in reset, answered as for a running lane, and carried
+  // by the reload's trims
+  task automatic held_write_case(int lane);
+    int mark;
+    int index;
+    int value;
+    string what;
+    what = $sformatf("lane %0d held in reset", lane);
+    lane_reset_assert(lane);
+    repeat (40)
+      lane_edge(lane);
+    cycles(1);
+    mark = trim_count[lane];
+    watch_start(lane);
+    held_write(lane, 120, 5, lane, what);
+    watch_value[11] = 7;
+    held_write(lane, 61, 7, lane, what);
+    index = 50 + $urandom_range(49);
+    if (index == 61)
+      index = 62;
+    value = random_between(-30, 30);
+    watch_value[index - 50] = value;
+    held_write(lane, index, value, lane, what);
+    held_read(lane, 61, lane, what);
+    held_read(lane, 120, lane, what);
+    other_accesses(lane, what);
+    held_release(lane, mark);
+    watch_end($sformatf("gains written while lane %0d was held in reset", lane));
+    trims_hold(lane, "after its reload");
+    held_read(lane, 61, -1, $sformatf("lane %0d after its reload", lane));
+    held_read(lane, index, -1, $sformatf("lane %0d after its reload", lane));
+  endtask
+
+  // a saved set of random gains, then other gains in the accumulators
+  task automatic held_saved_set(int lane, output int saved[156]);
+    logic [31:0] unused;
+    for (int i = 50; i < 100; i++)
+      held_write(lane, i, random_between(-40, 40), -1, "setup");
+    held_write(lane, random_between(0, 49), random_between(-40, 40), -1, "setup");
+    held_write(lane, random_between(100, 149), random_between(-40, 40), -1, "setup");
+    saved = held_model[lane];
+    bounded_access(OP_SAVE, lane, 0, '0, held_bound[OP_SAVE], -1, $sformatf("save of running lane %0d", lane),
+                   unused);
+    for (int i = 50; i < 100; i++)
+      held_write(lane, i, saved[i] + 1 + $urandom_range(20), -1, "setup");
+  endtask
+
+  task automatic held_restored(int lane, int saved[156]);
+    for (int i = 50; i < 100; i++)
+      held_model_write(lane, i, saved[i]);
+    held_model[lane] = saved;
+    watch_start(lane);
+    for (int i = 0; i < 50; i++)
+      watch_value[i] = saved[50 + i];
+  endtask
+
+  task automatic held_check_all(int lane, string what);
+    logic [31:0] value;
+    int wrong;
+    wrong = 0;
+    for (int i = 0; i < 156; i++) begin
+      coef_read(lane, i, value);
+      if (value !== {8'(held_model[lane][i]), 24'd0}) begin
+        wrong++;
+        if (wrong <= 4)
+          fail($sformatf("%s: lane %0d coefficient %0d reads %h, restored %0d", what, lane, i, value,
+                         held_model[lane][i]));
+      end
+    end
+    if (wrong > 0)
+      fail($sformatf("%s: %0d of 156 accumulators of lane %0d differ from the saved set", what, wrong, lane));
+  endtask
+
+  // Case B: a restore to a lane held in reset
+  task automatic held_restore_case(int lane);
+    int saved[156];
+    int mark;
+    logic [31:0] unused;
+    string what;
+    what = $sformatf("lane %0d held in reset", lane);
+    held_saved_set(lane, saved);
+    lane_reset_assert(lane);
+    repeat (40)
+      lane_edge(lane);
+    cycles(1);
+    mark = trim_count[lane];
+    held_restored(lane, saved);
+    bounded_access(OP_RESTORE, lane, 0, '0, held_bound[OP_RESTORE], lane, $sformatf("%s, restore", what), unused);
+    other_accesses(lane, what);
+    held_check_all(lane, $sformatf("restore to %s", what));
+    held_release(lane, mark);
+    watch_end($sformatf("a restore while lane %0d was held in reset", lane));
+    trims_hold(lane, "after a restore while it was held in reset");
+  endtask
+
+  // Case C: a restore in the first cycle after a lane reset, which meets the reload
+  task automatic reload_restore_case(int lane);
+    int saved[156];
+    int mark;
+    logic [31:0] unused;
+    string what;
+    what = $sformatf("lane %0d at the start of its reload", lane);
+    held_saved_set(lane, saved);
+    mark = trim_count[lane];
+    lane_reset_pulse(lane, 17 * period_ps);
+    cycles(1);
+    held_restored(lane, saved);
+    bounded_access(OP_RESTORE, lane, 0, '0, held_bound[OP_RESTORE], -1, $sformatf("%s, restore", what), unused);
+    held_check_all(lane, $sformatf("restore to %s", what));
+    held_release(lane, mark);
+    cycles(4 * SUBCONVERTERS);
+    watch_end($sformatf("a restore at the start of the reload of lane %0d", lane));
+    trims_hold(lane, "after a restore at the start of its reload");
+  endtask
+
+  // Case D: two writes during a reload, the second to a gain, which the reload's trim carries
+  task automatic reload_write_case(int lane);
+    int mark;
+    int index;
+    int value;
+    string what;
+    what = $sformatf("lane %0d reloading", lane);
+    mark = trim_count[lane];
+    lane_reset_pulse(lane, 17 * period_ps);
+    cycles(60);
+    watch_start(lane);
+    held_write(lane, random_between(0, 49), random_between(-30, 30), -1, what);
+    index = 50 + $urandom_range(49);
+    value = held_model[lane][index] + 1 + $urandom_range(20);
+    watch_value[index - 50] = value;
+    held_write(lane, index, value, -1, what);
+    held_read(lane, index, -1, what);
+    held_release(lane, mark);
+    watch_end($sformatf("a gain written during the reload of lane %0d", lane));
+    trims_hold(lane, "after a write during its reload");
+  endtask
+
+  task automatic test_lane_held();
+    int first;
+    skew_ps = '{0, 2700, 9100, 5300};
+    clear_impairments();
+    power_up();
+    trim_value_check = 1'b1;
+    for (int n = 0; n < LANES; n++)
+      for (int i = 0; i < 156; i++)
+        held_model[n][i] = (i == 151) ? 64 : (i == 155) ? 32 : 0;
+    measure_bounds();
+    first = $urandom_range(3);
+    held_write_case(first);
+    held_restore_case((first + 1) % LANES);
+    reload_restore_case((first + 2) % LANES);
+    reload_write_case((first + 3) % LANES);
+    held_write_case((first + 2) % LANES);
+    reload_write_case(first);
+  endtask
+
   // Saves that meet a lane reset. A save copies every accumulator as it holds it, and
   // one answered while the lane is held, or under way when the reset comes, is no exception.
   task automatic save_check(int lane, int saved[156], int earlier[156], string what);
@@ -2911,8 +3198,8 @@ module rxdsp_tb;
     split_tests();
     foreach (test_names[t])
       if (!(test_names[t] inside {"workload", "config", "lane_reset", "core_reset", "reset_sweep", "wander", "adapt",
-                                  "histogram", "save_restore", "marker", "datapath", "model", "save_held",
-                                  "reset_records"})) begin
+                                  "histogram", "save_restore", "marker", "datapath", "model", "lane_held",
+                                  "save_held", "reset_records"})) begin
         fail($sformatf("unknown test %s", test_names[t]));
         finish_test();
       end
@@ -3099,6 +3386,15 @@ module rxdsp_tb;
     if (named("model")) begin
       wait_test("model");
       test_model();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (set_up);
+    if (named("lane_held")) begin
+      wait_test("lane_held");
+      test_lane_held();
       test_done = 1'b1;
     end
   end

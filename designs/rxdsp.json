@@ -118,13 +118,13 @@
     "plusargs": [
       "+test=workload",
       "+test=config",
-      "+test=lane_reset",
+      "+test=lane_reset,lane_held",
       "+test=core_reset",
       "+test=reset_sweep",
       "+test=wander",
       "+test=adapt",
-      "+test=histogram",
-      "+test=save_restore",
+      "+test=histogram,reset_records",
+      "+test=save_restore,save_held",
       "+test=marker",
       "+test=datapath",
       "+test=model"

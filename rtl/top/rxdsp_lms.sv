@@ -440,13 +440,15 @@ module rxdsp_lms
     back_value <= updated[31:24];
     back_write <= 1'b1;
     back_send <= changed;
-    back_need_ready <= changed;
+    back_need_ready <= 1'b0;
     case (data_kind)
+      KIND_UPDATE: begin
+        back_need_ready <= changed;
+      end
       KIND_WRITE: begin
         back_data <= {active_value, 24'd0};
         back_value <= active_value;
         back_send <= data_send_now;
-        back_need_ready <= 1'b0;
       end
       KIND_READ: begin
         back_write <= 1'b0;
@@ -462,7 +464,6 @@ module rxdsp_lms
         back_data <= {saved_byte, 24'd0};
         back_value <= saved_byte;
         back_send <= 1'b1;
-        back_need_ready <= 1'b1;
       end
       KIND_RELOAD, KIND_RESEND: begin
         back_value <= word[31:24];
@@ -471,7 +472,6 @@ module rxdsp_lms
         end
         back_write <= 1'b0;
         back_send <= 1'b1;
-        back_need_ready <= 1'b1;
       end
       default: begin
       end

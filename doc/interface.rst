@@ -582,10 +582,22 @@ same bin                                      a sample in flight at the clear co
 Marker search and a write to a marker         The search restarts with the new value two
 register                                      words later, or about 22 words later after a
                                               write to ``MARKER_PERIOD``.
-Coefficient reload and a coefficient write    The write goes into the accumulator, so the
-to a lane that is reloading or held in reset  reload's trims carry its value. It may be
-                                              sent once more after the reload, depending on
-                                              the cycle in which the reload starts.
+Coefficient reload and a coefficient write    The write completes as for a running lane and
+to a lane that is reloading or held in reset  goes into the accumulator, so the reload that
+                                              runs or follows the reset carries its value.
+                                              The value may be sent once more afterwards,
+                                              alone or in one more whole reload of the
+                                              lane. Every word sent carries the
+                                              accumulator's value at that time, so the last
+                                              trim of each gain carries its accumulator.
+Coefficient reload and a restore of a lane    The restore completes in its usual time, and
+that is reloading or held in reset            the reload's words wait while it runs. As for
+                                              a write, the reload that runs or follows the
+                                              reset carries the restored values, and they
+                                              may be sent once more afterwards.
+Coefficient reload and a save of a lane that  The save completes in its usual time and
+is reloading or held in reset                 copies the accumulators as they are, and the
+                                              reload's words wait while it runs.
 ============================================  =============================================
 
 Histograms

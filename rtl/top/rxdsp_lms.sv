@@ -187,7 +187,6 @@ module rxdsp_lms
   logic [3:0][7:0] resend_index;
   logic [3:0][7:0] reload_index;
   logic            config_here;
-  logic            config_eligible;
   logic [2:0]      select_kind;
   logic [7:0]      select_index;
   logic            select_valid;
@@ -197,22 +196,12 @@ module rxdsp_lms
   assign config_here = config_active & ~config_issued & (active_lane == select_lane);
 
   always_comb begin
-    config_eligible = 1'b1;
-    if (config_kind == KIND_WRITE) begin
-      config_eligible = ~resend_pending[select_lane];
-    end
-    if (config_kind == KIND_RESTORE) begin
-      config_eligible = ~reload_active[select_lane];
-    end
-  end
-
-  always_comb begin
     select_valid = 1'b0;
     select_kind = KIND_UPDATE;
     select_index = update_index[select_lane];
     update_take = '0;
     if (~init_active) begin
-      if (config_here & config_eligible) begin
+      if (config_here) begin
         select_valid = 1'b1;
         select_kind = config_kind;
         select_index = active_index;
@@ -463,7 +452,7 @@ module rxdsp_lms
       KIND_RESTORE: begin
         back_data <= {saved_byte, 24'd0};
         back_value <= saved_byte;
-        back_send <= 1'b1;
+        back_send <= data_send_now;
       end
       KIND_RELOAD, KIND_RESEND: begin
         back_value <= word[31:24];
@@ -490,9 +479,14 @@ module rxdsp_lms
   // and taking a stale index 255 then would end the new wait at once.
   logic back_cancel;
   logic back_accepted;
+  logic [3:0] lane_accepted;
 
   assign back_cancel = reload_request[back_lane];
   assign back_accepted = coef_ready[back_lane] & ~back_cancel;
+
+  // The same per lane, without the select by back_lane, keeps the lane's
+  // ready short to the RAM write enables and the deferred sends.
+  assign lane_accepted = coef_ready & ~reload_request;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_coef
     assign coef_valid[lane] = back_valid & back_send & (back_lane == 2'(lane)) & ~back_cancel;
@@ -522,16 +516,30 @@ module rxdsp_lms
   end
 
   // Per-lane reload and deferred send state
+  // A write or restore step whose send the lane does not take (in reset, in a
+  // reload, or with a full buffer) still completes in the accumulator. The
+  // first such index waits in the resend slot. Any other while the slot is
+  // taken owes the lane a whole reload, which starts once no reload runs, and a
+  // reload that starts after the step clears the debt, since it reads the new
+  // value.
+  logic [3:0] reload_owed;
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane_state
     logic back_here;
+    logic reload_start;
+    logic deferred;
+    logic resend_free;
 
     assign back_here = back_valid & (back_lane == 2'(lane));
+    assign reload_start = reload_request[lane] | reload_again[lane] | init_finish | (reload_owed[lane] & ~reload_active[lane]);
+    assign deferred = back_here & ((back_kind == KIND_WRITE) | (back_kind == KIND_RESTORE)) & ~(back_send & lane_accepted[lane]);
+    assign resend_free = ~resend_pending[lane] | (resend_index[lane] == back_index);
 
     always_ff @(posedge gated_clk) begin
       if (rst) begin
         reload_active[lane] <= 1'b0;
         reload_index[lane] <= '0;
-      end else if (reload_request[lane] | reload_again[lane] | init_finish) begin
+      end else if (reload_start) begin
         reload_active[lane] <= 1'b1;
         reload_index[lane] <= '0;
       end else if (back_here & (back_kind == KIND_RELOAD) & back_accepted & (back_index == reload_index[lane])) begin
@@ -547,14 +555,24 @@ module rxdsp_lms
         resend_pending[lane] <= 1'b0;
       end else if (back_here & (back_kind == KIND_RESEND) & back_accepted) begin
         resend_pending[lane] <= 1'b0;
-      end else if (back_here & (back_kind == KIND_WRITE) & ~(back_send & back_accepted)) begin
+      end else if (deferred & resend_free) begin
         resend_pending[lane] <= 1'b1;
       end
     end
 
     always_ff @(posedge gated_clk) begin
-      if (back_here & (back_kind == KIND_WRITE)) begin
+      if (deferred & resend_free) begin
         resend_index[lane] <= back_index;
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      if (rst) begin
+        reload_owed[lane] <= 1'b0;
+      end else if (reload_start) begin
+        reload_owed[lane] <= 1'b0;
+      end else if (deferred & ~resend_free) begin
+        reload_owed[lane] <= 1'b1;
       end
     end
   end
@@ -567,12 +585,16 @@ module rxdsp_lms
     if (back_valid) begin
       case (back_kind)
         KIND_WRITE, KIND_READ: operation_end = 1'b1;
-        KIND_SAVE: operation_end = back_index == LAST_INDEX;
-        KIND_RESTORE: operation_end = back_accepted & (back_index == LAST_INDEX);
+        KIND_SAVE, KIND_RESTORE: operation_end = back_index == LAST_INDEX;
         default: operation_end = 1'b0;
       endcase
     end
   end
+
+  // Save and restore issue one step in every slot of their lane.
+  logic config_steps;
+
+  assign config_steps = (config_kind == KIND_SAVE) | (config_kind == KIND_RESTORE);
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -586,10 +608,8 @@ module rxdsp_lms
         config_issued <= 1'b0;
       end else if (operation_end) begin
         config_active <= 1'b0;
-      end else if (config_here & config_eligible & (config_kind != KIND_RESTORE)) begin
-        if ((config_kind != KIND_SAVE) | (active_index == LAST_INDEX)) begin
-          config_issued <= 1'b1;
-        end
+      end else if (config_here & (~config_steps | (active_index == LAST_INDEX))) begin
+        config_issued <= 1'b1;
       end
     end
   end
@@ -600,9 +620,7 @@ module rxdsp_lms
       active_lane <= config_lane;
       active_index <= config_index;
       active_value <= config_value;
-    end else if (config_here & config_eligible & (config_kind == KIND_SAVE)) begin
-      active_index <= active_index + 8'd1;
-    end else if (back_valid & (back_kind == KIND_RESTORE) & back_accepted) begin
+    end else if (config_here & config_steps) begin
       active_index <= active_index + 8'd1;
     end
   end
@@ -618,7 +636,7 @@ module rxdsp_lms
     logic       read_here;
 
     assign read_here = read_valid & read_enable & (read_lane == 2'(lane));
-    assign write_go[lane] = back_valid & back_write & (back_lane == 2'(lane)) & (~back_need_ready | back_accepted);
+    assign write_go[lane] = back_valid & back_write & (back_lane == 2'(lane)) & (~back_need_ready | lane_accepted[lane]);
     assign ram_enable = init_active | read_here | write_go[lane];
     assign ram_write = init_active | write_go[lane];
 
@@ -645,6 +663,6 @@ module rxdsp_lms
   end
 
   // Clock enable
-  assign engine_busy = init_active | config_active | (|reload_active) | (|resend_pending) | (|update_pending) | read_valid | data_valid | back_valid | config_done;
+  assign engine_busy = init_active | config_active | (|reload_active) | (|reload_owed) | (|resend_pending) | (|update_pending) | read_valid | data_valid | back_valid | config_done;
 
 endmodule

@@ -114,6 +114,10 @@ module rxdsp_tb;
   longint valid_cycles;
   longint cycles_since_first;
   string test_name;
+  string test_names[$];
+  string running_test = "";
+  int test_serial = 0;
+  bit test_done;
   bit set_up = 1'b0;
 
   // Clock generation on absolute times, so that rounding never accumulates
@@ -2606,6 +2610,546 @@ module rxdsp_tb;
     out_ready_percent = 100;
   endtask
 
+  // Configuration access timed from the core cycle that takes its last word to the one
+  // that takes its last response word
+  longint access_taken;
+  int access_latency;
+  logic [31:0] access_data;
+  bit access_done;
+
+  task automatic timed_access(int op, int lane, int address, logic [31:0] value);
+    int tag;
+    access_taken = -1;
+    tag = $urandom_range(255);
+    send_word(header(op, lane, tag, address, 0));
+    if (has_data(op))
+      send_word(value);
+    access_taken = core_cycle;
+    check_response(op, lane, tag, address, 0, access_data);
+    access_latency = int'(core_cycle - access_taken);
+  endtask
+
+  // The same access judged against a bound. When it has not been answered in time, the
+  // lane named as held is let out of reset, since the port may wait for it, and the
+  // access is then completed, so that the test goes on with the stream in step.
+  task automatic bounded_access(int op, int lane, int address, logic [31:0] value, int bound, int held_lane,
+                                string what, output logic [31:0] data);
+    longint start;
+    access_done = 1'b0;
+    fork
+      begin
+        timed_access(op, lane, address, value);
+        access_done = 1'b1;
+      end
+    join_none
+    start = core_cycle;
+    while (!access_done && core_cycle < start + bound + 4)
+      cycles(1);
+    if (!access_done) begin
+      if (access_taken < 0)
+        fail($sformatf("%s: cfg_in_ready low for %0d cycles, the packet was not taken", what, bound + 4));
+      else
+        fail($sformatf("%s: no response within %0d cycles of its last word", what, bound));
+      if (held_lane >= 0 && lane_rst_n[held_lane] === 1'b0)
+        lane_reset_release(held_lane);
+      wait (access_done);
+      $display("NOTE %s: answered %0d cycles after its last word", what, access_latency);
+    end else if (access_latency > bound) begin
+      fail($sformatf("%s: answered %0d cycles after its last word, bound %0d", what, access_latency, bound));
+    end
+    data = access_data;
+  endtask
+
+  // the AFE's trims against the accumulators, in one line for the lane
+  task automatic trims_hold(int lane, string what);
+    int wrong;
+    int first;
+    wrong = 0;
+    first = -1;
+    for (int i = 0; i < 50; i++)
+      if (afe_trim(lane, i) != trim_expect[lane][i]) begin
+        wrong++;
+        if (first < 0)
+          first = i;
+      end
+    if (wrong > 0)
+      fail($sformatf("lane %0d: %0d AFE trims differ from the accumulators %s, trim %0d is %0d against %0d", lane,
+                     wrong, what, first, afe_trim(lane, first), trim_expect[lane][first]));
+  endtask
+
+  // Gain trims judged against the values that configuration set, from the access on.
+  // TRIM_FREE marks a sub-converter that is not judged.
+  localparam int TRIM_FREE = 1000;
+  int watch_lane = -1;
+  int watch_value[50];
+  int watch_seen[50];
+  int watch_wrong[50];
+  int watch_last[50];
+
+  for (genvar n = 0; n < LANES; n++) begin : g_trim_watch
+    always @(posedge lane_clk[n]) begin
+      if (judge && watch_lane == n && trim_valid[n] === 1'b1 && trim_index[n] < 6'd50) begin
+        automatic int i = int'(trim_index[n]);
+        if (watch_value[i] != TRIM_FREE) begin
+          watch_seen[i]++;
+          if (int'($signed(trim_value[n])) != watch_value[i]) begin
+            watch_wrong[i]++;
+            watch_last[i] = int'($signed(trim_value[n]));
+          end
+        end
+      end
+    end
+  end
+
+  task automatic watch_start(int lane);
+    watch_lane = -1;
+    for (int i = 0; i < 50; i++) begin
+      watch_value[i] = TRIM_FREE;
+      watch_seen[i] = 0;
+      watch_wrong[i] = 0;
+    end
+    watch_lane = lane;
+  endtask
+
+  task automatic watch_end(string what);
+    int wrong;
+    int missing;
+    wrong = 0;
+    missing = 0;
+    for (int i = 0; i < 50; i++) begin
+      if (watch_value[i] == TRIM_FREE)
+        continue;
+      if (watch_wrong[i] > 0) begin
+        wrong++;
+        if (wrong <= 2)
+          fail($sformatf("lane %0d: trim %0d carried %0d after %s, the accumulator holds %0d", watch_lane, i,
+                         watch_last[i], what, watch_value[i]));
+      end else if (watch_seen[i] == 0) begin
+        missing++;
+        if (missing <= 2)
+          fail($sformatf("lane %0d: no trim %0d reached the AFE after %s", watch_lane, i, what));
+      end
+    end
+    if (wrong + missing > 2)
+      fail($sformatf("lane %0d: %0d trims with other values and %0d missing after %s", watch_lane, wrong, missing,
+                     what));
+    watch_lane = -1;
+  endtask
+
+  // Access to a lane held in reset or reloading
+  int held_model[LANES][156];
+  int held_bound[8];
+
+  task automatic held_model_write(int lane, int index, int value);
+    held_model[lane][index] = int'($signed(8'(value)));
+    if (index >= 50 && index < 100) begin
+      trim_previous[lane][index - 50] = trim_expect[lane][index - 50];
+      trim_expect[lane][index - 50] = int'($signed(8'(value)));
+    end
+  endtask
+
+  task automatic held_write(int lane, int index, int value, int held_lane, string what);
+    logic [31:0] unused;
+    held_model_write(lane, index, value);
+    bounded_access(OP_COEF_WRITE, lane, index, 32'(value & 'hff), held_bound[OP_COEF_WRITE], held_lane,
+                   $sformatf("%s, write of %0d to lane %0d coefficient %0d", what, value, lane, index), unused);
+  endtask
+
+  task automatic held_read(int lane, int index, int held_lane, string what);
+    logic [31:0] value;
+    bounded_access(OP_COEF_READ, lane, index, '0, held_bound[OP_COEF_READ], held_lane,
+                   $sformatf("%s, read of lane %0d coefficient %0d", what, lane, index), value);
+    if (value !== {8'(held_model[lane][index]), 24'd0})
+      fail($sformatf("%s: lane %0d coefficient %0d reads %h, expected %0d << 24", what, lane, index, value,
+                     held_model[lane][index]));
+  endtask
+
+  // Response times of a running lane: each access to a held or reloading lane must
+  // come within the slowest of these and one engine round of four cycles.
+  task automatic measure_bounds();
+    int ops[4] = '{OP_COEF_WRITE, OP_COEF_READ, OP_READ, OP_HIST};
+    for (int k = 0; k < 4; k++) begin
+      held_bound[ops[k]] = 0;
+      for (int n = 0; n < LANES; n++) begin
+        automatic int index = 50 + $urandom_range(49);
+        timed_access(ops[k], n, (ops[k] == OP_READ) ? REG_ID : (ops[k] == OP_HIST) ? 128 : index,
+                     32'(held_model[n][index] & 'hff));
+        if (access_latency > held_bound[ops[k]])
+          held_bound[ops[k]] = access_latency;
+      end
+      $display("NOTE op %0d answered within %0d cycles on running lanes", ops[k], held_bound[ops[k]]);
+      held_bound[ops[k]] += 4;
+    end
+    held_bound[OP_SAVE] = SAVE_CYCLES;
+    held_bound[OP_RESTORE] = SAVE_CYCLES;
+  endtask
+
+  // accesses to the other lanes and the registers, which a held lane must not block
+  task automatic other_accesses(int lane, string what);
+    int other;
+    int index;
+    logic [31:0] value;
+    other = (lane + 1 + $urandom_range(2)) % LANES;
+    index = 50 + $urandom_range(49);
+    bounded_access(OP_READ, other, REG_ID, '0, held_bound[OP_READ], lane, $sformatf("%s, ID read", what), value);
+    if (value !== 32'h5258_0001)
+      fail($sformatf("%s: ID reads %h", what, value));
+    held_write(other, index, random_between(-20, 20), lane, what);
+    held_read(other, index, lane, what);
+    bounded_access(OP_HIST, other, 128, '0, held_bound[OP_HIST], lane,
+                   $sformatf("%s, histogram read of lane %0d", what, other), value);
+  endtask
+
+  // ends the case's reset, if a late response has not ended it already, and waits for the reload
+  task automatic held_release(int lane, int mark);
+    if (lane_rst_n[lane] === 1'b0)
+      lane_reset_release(lane);
+    wait_trims(lane, mark + 50, 3000);
+    cycles(100);
+  endtask
+
+  // Case A: writes to a lane held in reset, answered as for a running lane, and carried
+  // by the reload's trims
+  task automatic held_write_case(int lane);
+    int mark;
+    int index;
+    int value;
+    string what;
+    what = $sformatf("lane %0d held in reset", lane);
+    lane_reset_assert(lane);
+    repeat (40)
+      lane_edge(lane);
+    cycles(1);
+    mark = trim_count[lane];
+    watch_start(lane);
+    held_write(lane, 120, 5, lane, what);
+    watch_value[11] = 7;
+    held_write(lane, 61, 7, lane, what);
+    index = 50 + $urandom_range(49);
+    if (index == 61)
+      index = 62;
+    value = random_between(-30, 30);
+    watch_value[index - 50] = value;
+    held_write(lane, index, value, lane, what);
+    held_read(lane, 61, lane, what);
+    held_read(lane, 120, lane, what);
+    other_accesses(lane, what);
+    held_release(lane, mark);
+    watch_end($sformatf("gains written while lane %0d was held in reset", lane));
+    trims_hold(lane, "after its reload");
+    held_read(lane, 61, -1, $sformatf("lane %0d after its reload", lane));
+    held_read(lane, index, -1, $sformatf("lane %0d after its reload", lane));
+  endtask
+
+  // a saved set of random gains, then other gains in the accumulators
+  task automatic held_saved_set(int lane, output int saved[156]);
+    logic [31:0] unused;
+    for (int i = 50; i < 100; i++)
+      held_write(lane, i, random_between(-40, 40), -1, "setup");
+    held_write(lane, random_between(0, 49), random_between(-40, 40), -1, "setup");
+    held_write(lane, random_between(100, 149), random_between(-40, 40), -1, "setup");
+    saved = held_model[lane];
+    bounded_access(OP_SAVE, lane, 0, '0, held_bound[OP_SAVE], -1, $sformatf("save of running lane %0d", lane),
+                   unused);
+    for (int i = 50; i < 100; i++)
+      held_write(lane, i, saved[i] + 1 + $urandom_range(20), -1, "setup");
+    cycles(40);
+  endtask
+
+  task automatic held_restored(int lane, int saved[156]);
+    for (int i = 50; i < 100; i++)
+      held_model_write(lane, i, saved[i]);
+    held_model[lane] = saved;
+    watch_start(lane);
+    for (int i = 0; i < 50; i++)
+      watch_value[i] = saved[50 + i];
+  endtask
+
+  task automatic held_check_all(int lane, string what);
+    logic [31:0] value;
+    int wrong;
+    wrong = 0;
+    for (int i = 0; i < 156; i++) begin
+      coef_read(lane, i, value);
+      if (value !== {8'(held_model[lane][i]), 24'd0}) begin
+        wrong++;
+        if (wrong <= 4)
+          fail($sformatf("%s: lane %0d coefficient %0d reads %h, restored %0d", what, lane, i, value,
+                         held_model[lane][i]));
+      end
+    end
+    if (wrong > 0)
+      fail($sformatf("%s: %0d of 156 accumulators of lane %0d differ from the saved set", what, wrong, lane));
+  endtask
+
+  // Case B: a restore to a lane held in reset
+  task automatic held_restore_case(int lane);
+    int saved[156];
+    int mark;
+    logic [31:0] unused;
+    string what;
+    what = $sformatf("lane %0d held in reset", lane);
+    held_saved_set(lane, saved);
+    lane_reset_assert(lane);
+    repeat (40)
+      lane_edge(lane);
+    cycles(1);
+    mark = trim_count[lane];
+    held_restored(lane, saved);
+    bounded_access(OP_RESTORE, lane, 0, '0, held_bound[OP_RESTORE], lane, $sformatf("%s, restore", what), unused);
+    other_accesses(lane, what);
+    held_check_all(lane, $sformatf("restore to %s", what));
+    held_release(lane, mark);
+    watch_end($sformatf("a restore while lane %0d was held in reset", lane));
+    trims_hold(lane, "after a restore while it was held in reset");
+  endtask
+
+  // Case C: a restore in the first cycle after a lane reset, which meets the reload
+  task automatic reload_restore_case(int lane);
+    int saved[156];
+    int mark;
+    logic [31:0] unused;
+    string what;
+    what = $sformatf("lane %0d at the start of its reload", lane);
+    held_saved_set(lane, saved);
+    mark = trim_count[lane];
+    lane_reset_pulse(lane, 17 * period_ps);
+    cycles(1);
+    held_restored(lane, saved);
+    bounded_access(OP_RESTORE, lane, 0, '0, held_bound[OP_RESTORE], -1, $sformatf("%s, restore", what), unused);
+    held_check_all(lane, $sformatf("restore to %s", what));
+    held_release(lane, mark);
+    cycles(4 * SUBCONVERTERS);
+    watch_end($sformatf("a restore at the start of the reload of lane %0d", lane));
+    trims_hold(lane, "after a restore at the start of its reload");
+  endtask
+
+  // Case D: two writes during a reload, the second to a gain, which the reload's trim carries
+  task automatic reload_write_case(int lane);
+    int mark;
+    int index;
+    int value;
+    string what;
+    what = $sformatf("lane %0d reloading", lane);
+    mark = trim_count[lane];
+    lane_reset_pulse(lane, 17 * period_ps);
+    cycles(60);
+    watch_start(lane);
+    held_write(lane, random_between(0, 49), random_between(-30, 30), -1, what);
+    index = 50 + $urandom_range(49);
+    value = held_model[lane][index] + 1 + $urandom_range(20);
+    watch_value[index - 50] = value;
+    held_write(lane, index, value, -1, what);
+    held_read(lane, index, -1, what);
+    held_release(lane, mark);
+    watch_end($sformatf("a gain written during the reload of lane %0d", lane));
+    trims_hold(lane, "after a write during its reload");
+  endtask
+
+  // Case E: a save in the first cycle after a lane reset, which meets the reload. The
+  // saved set is then restored over other gains.
+  task automatic reload_save_case(int lane);
+    int saved[156];
+    int mark;
+    logic [31:0] unused;
+    string what;
+    what = $sformatf("lane %0d at the start of its reload", lane);
+    for (int i = 50; i < 100; i++)
+      held_write(lane, i, random_between(-40, 40), -1, "setup");
+    saved = held_model[lane];
+    mark = trim_count[lane];
+    lane_reset_pulse(lane, 17 * period_ps);
+    cycles(1);
+    bounded_access(OP_SAVE, lane, 0, '0, held_bound[OP_SAVE], -1, $sformatf("%s, save", what), unused);
+    held_release(lane, mark);
+    for (int i = 50; i < 100; i++)
+      held_write(lane, i, saved[i] + 1 + $urandom_range(20), -1, "setup");
+    cycles(40);
+    held_restored(lane, saved);
+    bounded_access(OP_RESTORE, lane, 0, '0, held_bound[OP_RESTORE], -1, $sformatf("restore to lane %0d", lane),
+                   unused);
+    held_check_all(lane, $sformatf("restore of a save to %s", what));
+    cycles(4 * SUBCONVERTERS);
+    watch_end($sformatf("the restore of a save at the start of the reload of lane %0d", lane));
+    trims_hold(lane, "after the restore of a save at the start of its reload");
+  endtask
+
+  task automatic test_lane_held();
+    int first;
+    skew_ps = '{0, 2700, 9100, 5300};
+    clear_impairments();
+    power_up();
+    trim_value_check = 1'b1;
+    for (int n = 0; n < LANES; n++)
+      for (int i = 0; i < 156; i++)
+        held_model[n][i] = (i == 151) ? 64 : (i == 155) ? 32 : 0;
+    measure_bounds();
+    first = $urandom_range(3);
+    held_write_case(first);
+    held_restore_case((first + 1) % LANES);
+    reload_restore_case((first + 2) % LANES);
+    reload_write_case((first + 3) % LANES);
+    reload_save_case((first + 1) % LANES);
+    held_write_case((first + 2) % LANES);
+    reload_write_case(first);
+  endtask
+
+  // Saves that meet a lane reset. A save copies every accumulator as it holds it, and
+  // one answered while the lane is held, or under way when the reset comes, is no exception.
+  task automatic save_check(int lane, int saved[156], int earlier[156], string what);
+    logic [31:0] value;
+    logic [31:0] unused;
+    int wrong;
+    for (int i = 50; i < 100; i++) begin
+      trim_previous[lane][i - 50] = trim_expect[lane][i - 50];
+      trim_expect[lane][i - 50] = int'($signed(8'(saved[i])));
+    end
+    bounded_access(OP_RESTORE, lane, 0, '0, SAVE_CYCLES, -1, $sformatf("restore to lane %0d", lane), unused);
+    wrong = 0;
+    for (int i = 0; i < 156; i++) begin
+      coef_read(lane, i, value);
+      if (value !== {8'(saved[i]), 24'd0}) begin
+        wrong++;
+        if (wrong <= 4)
+          fail($sformatf("lane %0d coefficient %0d restored as %0d, where its accumulator held %0d at a save %s%s", lane,
+                         i, coef_value(value), $signed(8'(saved[i])), what,
+                         (value[31:24] == 8'(earlier[i])) ? " (the value of the save before)" : ""));
+      end
+    end
+    if (wrong > 0)
+      fail($sformatf("lane %0d: %0d of 156 words of a save %s were not written into its saved set", lane, wrong,
+                     what));
+    cycles(60);
+    trims_hold(lane, $sformatf("after the restore of a save %s", what));
+  endtask
+
+  task automatic write_set(int lane, int values[156]);
+    for (int i = 0; i < 156; i++)
+      coef_write(lane, i, values[i]);
+  endtask
+
+  task automatic test_save_held();
+    int lane;
+    int first[156];
+    int second[156];
+    int third[156];
+    logic [31:0] unused;
+    int tag;
+    longint sent;
+    int mark;
+    skew_ps = '{7700, 0, 3500, 12100};
+    clear_impairments();
+    power_up();
+
+    // save answered while the lane is held in reset
+    lane = $urandom_range(3);
+    for (int i = 0; i < 156; i++) begin
+      first[i] = 11;
+      second[i] = 51;
+      third[i] = 91;
+    end
+    write_set(lane, first);
+    bounded_access(OP_SAVE, lane, 0, '0, SAVE_CYCLES, -1, $sformatf("save of running lane %0d", lane), unused);
+    write_set(lane, second);
+    mark = trim_count[lane];
+    lane_reset_assert(lane);
+    repeat (20)
+      lane_edge(lane);
+    cycles(1);
+    bounded_access(OP_SAVE, lane, 0, '0, SAVE_CYCLES, lane, $sformatf("save of lane %0d held in reset", lane),
+                   unused);
+    if (lane_rst_n[lane] === 1'b0)
+      lane_reset_release(lane);
+    wait_trims(lane, mark + 50, 3000);
+    cycles(60);
+    write_set(lane, third);
+    save_check(lane, second, first, "answered while the lane was held in reset");
+
+    // saves under way when a lane reset comes, at several points of the save
+    for (int round = 0; round < 3; round++) begin
+      lane = (lane + 1) % LANES;
+      for (int i = 0; i < 156; i++) begin
+        first[i] = random_between(-100, 100);
+        second[i] = first[i] + 1 + $urandom_range(60);
+      end
+      write_set(lane, first);
+      bounded_access(OP_SAVE, lane, 0, '0, SAVE_CYCLES, -1, $sformatf("save of running lane %0d", lane), unused);
+      write_set(lane, second);
+      tag = $urandom_range(255);
+      send_word(header(OP_SAVE, lane, tag, 0, 0));
+      sent = core_cycle;
+      cycles(20 + round * 150 + $urandom_range(100));
+      mark = trim_count[lane];
+      lane_reset_pulse(lane, random_between(16, 40) * period_ps);
+      check_response(OP_SAVE, lane, tag, 0, 0, unused);
+      if (core_cycle - sent > SAVE_CYCLES)
+        fail($sformatf("save of lane %0d answered after %0d cycles", lane, core_cycle - sent));
+      wait_trims(lane, mark + 50, 3000);
+      cycles(60);
+      save_check(lane, second, first, "under way when the lane was reset");
+    end
+  endtask
+
+  // Records after lane resets. Every sample at -7 gives z = -28, d = 1 and e = 4 at the
+  // reset values of the coefficients, so every record that the histogram counts is in bin 132.
+  localparam int RECORD_SAMPLE = -7;
+  localparam int RECORD_BIN = 132;
+  localparam int RECORD_RESETS = 12;
+
+  task automatic record_resets(int lane);
+    int mark;
+    for (int k = 0; k < RECORD_RESETS; k++) begin
+      mark = trim_count[lane];
+      lane_reset_pulse(lane, random_between(RESET_CYCLES, 56) * period_ps);
+      wait_trims(lane, mark + 50, 3000);
+      cycles(random_between(50, 200));
+    end
+  endtask
+
+  task automatic test_reset_records();
+    logic [31:0] count;
+    int counted;
+    int stray;
+    skew_ps = '{0, 5900, 1300, 8300};
+    clear_impairments();
+    power_up();
+    for (int n = 0; n < LANES; n++) begin
+      level_sample[n] = 6'(RECORD_SAMPLE);
+      level_on[n] = 1'b1;
+    end
+    cycles(100);
+    reg_write(REG_CONTROL, CONTROL_HIST);
+    fork
+      record_resets(0);
+      record_resets(1);
+      record_resets(2);
+      record_resets(3);
+    join
+    reg_write(REG_CONTROL, 0);
+    cycles(20);
+    for (int n = 0; n < LANES; n++) begin
+      counted = 0;
+      stray = 0;
+      for (int b = 0; b < 256; b++) begin
+        hist_read(n, b, 1'b0, count);
+        if (b == RECORD_BIN) begin
+          counted = int'(count);
+        end else if (count != 0) begin
+          stray += int'(count);
+          fail($sformatf("lane %0d bin %0d counts %0d after %0d lane resets with every sample at %0d, all belong in bin %0d",
+                         n, b, count, RECORD_RESETS, RECORD_SAMPLE, RECORD_BIN));
+        end
+      end
+      $display("NOTE lane %0d: %0d records in bin %0d", n, counted, RECORD_BIN);
+      if (counted == 0)
+        fail($sformatf("lane %0d: no record in bin %0d", n, RECORD_BIN));
+      if (stray > 0)
+        fail($sformatf("lane %0d: %0d records outside bin %0d, which only words from before the first word after a reset give",
+                       n, stray, RECORD_BIN));
+    end
+  endtask
+
+
 
   initial begin
     real period_ns;
@@ -2681,13 +3225,80 @@ module rxdsp_tb;
     join_none
 
     $display("NOTE test %s, period %0d ps, stream seed %0d", test_name, period_ps, stream_seed);
-    if (!(test_name inside {"workload", "config", "lane_reset", "core_reset", "reset_sweep", "wander", "adapt",
-                            "histogram", "save_restore", "marker", "datapath", "model"})) begin
-      fail($sformatf("unknown test %s", test_name));
-      finish_test();
-    end
+    split_tests();
+    foreach (test_names[t])
+      if (!(test_names[t] inside {"workload", "config", "lane_reset", "core_reset", "reset_sweep", "wander", "adapt",
+                                  "histogram", "save_restore", "marker", "datapath", "model", "lane_held",
+                                  "save_held", "reset_records"})) begin
+        fail($sformatf("unknown test %s", test_names[t]));
+        finish_test();
+      end
     set_up = 1'b1;
   end
+
+  // A run may name several tests, as +test=first,second. Each after the first starts
+  // from every reset asserted, as the first does.
+  function automatic void split_tests();
+    int start;
+    start = 0;
+    for (int k = 0; k <= test_name.len(); k++)
+      if (k == test_name.len() || test_name[k] == ",") begin
+        test_names.push_back(test_name.substr(start, k - 1));
+        start = k + 1;
+      end
+  endfunction
+
+  task automatic restart();
+    check_enable = 1'b0;
+    check_hold = 1'b0;
+    trim_value_check = 1'b0;
+    wander_on = 1'b0;
+    pattern_mode = 0;
+    out_ready_percent = 100;
+    for (int n = 0; n < LANES; n++) begin
+      vector_on[n] = 1'b0;
+      level_on[n] = 1'b0;
+      probe_symbol[n] = -1;
+      missing_marker[n] = -1;
+    end
+    clear_impairments();
+    core_reset_assert();
+    for (int n = 0; n < LANES; n++)
+      lane_reset_assert(n);
+    cycles(RESET_CYCLES);
+    responses.delete();
+    expected_responses.delete();
+    for (int n = 0; n < LANES; n++)
+      for (int i = 0; i < 50; i++) begin
+        trim_expect[n][i] = 0;
+        trim_previous[n][i] = 0;
+      end
+  endtask
+
+  initial begin
+    wait (set_up);
+    foreach (test_names[t]) begin
+      if (t > 0)
+        restart();
+      test_done = 1'b0;
+      running_test = test_names[t];
+      test_serial++;
+      wait (test_done);
+    end
+    finish_test();
+  end
+
+  function automatic bit named(string name);
+    foreach (test_names[t])
+      if (test_names[t] == name)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic wait_test(string name);
+    while (running_test != name)
+      @(test_serial);
+  endtask
 
   task automatic finish_test();
     if (error_count == 0)
@@ -2700,100 +3311,139 @@ module rxdsp_tb;
   endtask
 
   // One process per test keeps each test's code apart when the simulator builds the bench;
-  // a single process calling all twelve compiles into one very large function.
+  // a single process calling all of them compiles into one very large function.
   initial begin
     wait (set_up);
-    if (test_name == "workload") begin
+    if (named("workload")) begin
+      wait_test("workload");
       test_workload();
-      finish_test();
+      test_done = 1'b1;
     end
   end
 
   initial begin
     wait (set_up);
-    if (test_name == "config") begin
+    if (named("config")) begin
+      wait_test("config");
       test_config();
-      finish_test();
+      test_done = 1'b1;
     end
   end
 
   initial begin
     wait (set_up);
-    if (test_name == "lane_reset") begin
+    if (named("lane_reset")) begin
+      wait_test("lane_reset");
       test_lane_reset();
-      finish_test();
+      test_done = 1'b1;
     end
   end
 
   initial begin
     wait (set_up);
-    if (test_name == "core_reset") begin
+    if (named("core_reset")) begin
+      wait_test("core_reset");
       test_core_reset();
-      finish_test();
+      test_done = 1'b1;
     end
   end
 
   initial begin
     wait (set_up);
-    if (test_name == "reset_sweep") begin
+    if (named("reset_sweep")) begin
+      wait_test("reset_sweep");
       test_reset_sweep();
-      finish_test();
+      test_done = 1'b1;
     end
   end
 
   initial begin
     wait (set_up);
-    if (test_name == "wander") begin
+    if (named("wander")) begin
+      wait_test("wander");
       test_wander();
-      finish_test();
+      test_done = 1'b1;
     end
   end
 
   initial begin
     wait (set_up);
-    if (test_name == "adapt") begin
+    if (named("adapt")) begin
+      wait_test("adapt");
       test_adapt();
-      finish_test();
+      test_done = 1'b1;
     end
   end
 
   initial begin
     wait (set_up);
-    if (test_name == "histogram") begin
+    if (named("histogram")) begin
+      wait_test("histogram");
       test_histogram();
-      finish_test();
+      test_done = 1'b1;
     end
   end
 
   initial begin
     wait (set_up);
-    if (test_name == "save_restore") begin
+    if (named("save_restore")) begin
+      wait_test("save_restore");
       test_save_restore();
-      finish_test();
+      test_done = 1'b1;
     end
   end
 
   initial begin
     wait (set_up);
-    if (test_name == "marker") begin
+    if (named("marker")) begin
+      wait_test("marker");
       test_marker();
-      finish_test();
+      test_done = 1'b1;
     end
   end
 
   initial begin
     wait (set_up);
-    if (test_name == "datapath") begin
+    if (named("datapath")) begin
+      wait_test("datapath");
       test_datapath();
-      finish_test();
+      test_done = 1'b1;
     end
   end
 
   initial begin
     wait (set_up);
-    if (test_name == "model") begin
+    if (named("model")) begin
+      wait_test("model");
       test_model();
-      finish_test();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (set_up);
+    if (named("lane_held")) begin
+      wait_test("lane_held");
+      test_lane_held();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (set_up);
+    if (named("save_held")) begin
+      wait_test("save_held");
+      test_save_held();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (set_up);
+    if (named("reset_records")) begin
+      wait_test("reset_records");
+      test_reset_records();
+      test_done = 1'b1;
     end
   end
 

@@ -397,7 +397,7 @@ op  Operation     Data word   Action
 5   save          no          copies the lane's 156 coefficient values into
                               its saved set
 6   restore       no          copies the saved set into the accumulators and
-                              sends every value to the lane
+                              sends every value to the lane, in index order
 7   histogram     no          returns the count of bin ``address[7:0]`` of
     read                      ``lane``; with ``address[8]`` set the bin is
                               cleared as well
@@ -561,7 +561,9 @@ the lane's coefficient buffer cannot take it, that update is not made.
 
 The count of 33 runs on every record, also during configuration accesses
 and reloads. A 33rd record is skipped while the lane's previous record still
-has updates waiting, while the lane reloads, and during the RAM
+has updates waiting, while the lane reloads (from the rise of
+``status_reload``, or the start of a reload that configuration accesses left
+owed, until the reload's last gain trim is sent), and during the RAM
 initialization. A record's updates are made in the order offset, gain, skew,
 ``c[0]``, ``c[2]`` and up, DFE tap. ``ADAPT_MASK`` is applied when a record
 is taken and ``MU`` when each update is made, and clearing adaptation enable
@@ -593,10 +595,9 @@ register                                      words later, or about 22 words lat
 Coefficient reload and a coefficient write    The write completes as for a running lane and
 to a lane that is reloading or held in reset  goes into the accumulator, so the reload that
                                               runs or follows the reset carries its value.
-                                              The value may be sent once more afterwards,
-                                              alone or in one more whole reload of the
-                                              lane. Every word sent carries the
-                                              accumulator's value at that time, so the last
+                                              It may be sent once more afterwards, with the
+                                              accumulator's value then, alone or in one
+                                              more whole reload of the lane, so the last
                                               trim of each gain carries its accumulator.
 Coefficient reload and a restore of a lane    The restore completes in its usual time, and
 that is reloading or held in reset            the reload's words wait while it runs. As for

@@ -22,6 +22,18 @@ module rxdsp_tb;
   localparam int WANDER_FAST_PS = 188;
   localparam int SCAN_PERIOD_PS = 10000;
 
+  // Response bounds per op in core cycles, from the last word taken on cfg_in
+  // to the first cycle of the response header on cfg_out (index 0 unused)
+  localparam int RESPONSE_CYCLES[8] = '{0, 3, 3, 12, 12, SAVE_CYCLES, SAVE_CYCLES, 12};
+
+  // Reload bound in core cycles, from the first core edge with both resets
+  // released to the reload's last gain trim at the AFE. Every coefficient
+  // access to the lane in a reload takes one slot of four cycles, and every
+  // save or restore 156 slots. After a core reset the RAM initialization
+  // comes first.
+  localparam int RELOAD_CYCLES = 660;
+  localparam int RELOAD_SLOT_CYCLES = 4;
+
   localparam int REG_ID = 'h000;
   localparam int REG_CONTROL = 'h001;
   localparam int REG_MU = 'h002;
@@ -273,6 +285,193 @@ module rxdsp_tb;
 
   always @(posedge core_clk)
     cfg_out_ready <= ($urandom_range(99) < out_ready_percent);
+
+  // Response and reload times
+  // The decoder holds cfg_in_ready low from a packet's last word until its
+  // response has moved, so one packet at a time is timed. A truncated packet
+  // is answered from the header, and its time is not counted.
+  int response_count[8];
+  int response_max[8];
+  int truncated_count;
+  int packet_state;
+  int packet_op;
+  logic [31:0] packet_header;
+  longint packet_cycle;
+
+  // reloads per lane
+  bit reload_reset_seen[LANES] = '{LANES{1'b1}};
+  bit reload_open[LANES];
+  bit reload_after_core[LANES];
+  longint reload_start[LANES];
+  int reload_accesses[LANES];
+  int reload_slots[LANES];
+  int reload_count[LANES];
+  int reload_max[LANES];
+  int reload_core_count[LANES];
+  int reload_core_max[LANES];
+  int reload_accesses_max[LANES];
+  int reload_slots_max[LANES];
+  int reload_base_max[LANES];
+  int reload_longest_slots[LANES];
+  bit reload_core_seen[LANES] = '{LANES{1'b1}};
+
+  function automatic void clear_timing();
+    for (int op = 0; op < 8; op++) begin
+      response_count[op] = 0;
+      response_max[op] = 0;
+    end
+    truncated_count = 0;
+    for (int n = 0; n < LANES; n++) begin
+      reload_count[n] = 0;
+      reload_max[n] = 0;
+      reload_core_count[n] = 0;
+      reload_core_max[n] = 0;
+      reload_accesses_max[n] = 0;
+      reload_slots_max[n] = 0;
+      reload_base_max[n] = 0;
+      reload_longest_slots[n] = 0;
+    end
+  endfunction
+
+  // slots that an access takes in its lane's share of the engine
+  function automatic int access_slots(logic [31:0] word);
+    int op;
+    op = int'(word[31:28]);
+    if (word[25:24] != 2'd0)
+      return 0;
+    if ((op == OP_COEF_WRITE || op == OP_COEF_READ) && word[15:0] <= 16'd155)
+      return 1;
+    if ((op == OP_SAVE || op == OP_RESTORE) && word[15:0] == 16'd0)
+      return 156;
+    return 0;
+  endfunction
+
+  function automatic void packet_taken(logic [31:0] header_word);
+    int slots;
+    slots = access_slots(header_word);
+    if (slots > 0 && reload_open[header_word[27:26]]) begin
+      reload_accesses[header_word[27:26]]++;
+      reload_slots[header_word[27:26]] += slots;
+    end
+  endfunction
+
+  // A save or restore that was under way when the reload started takes the
+  // rest of its slots ahead of the reload, so it counts as inside.
+  function automatic void packet_answered();
+    int lane;
+    lane = int'(packet_header[27:26]);
+    if (access_slots(packet_header) > 0 && reload_open[lane] && packet_cycle < reload_start[lane]) begin
+      reload_accesses[lane]++;
+      reload_slots[lane] += access_slots(packet_header);
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (core_rst_n !== 1'b1) begin
+      packet_state = 0;
+    end else begin
+      if (cfg_in_valid === 1'b1 && cfg_in_ready === 1'b1) begin
+        if (packet_state == 0) begin
+          packet_op = int'(cfg_in_data[31:28]);
+          packet_header = cfg_in_data;
+          packet_cycle = core_cycle;
+          packet_state = has_data(packet_op) ? 1 : 2;
+          if (!has_data(packet_op))
+            packet_taken(cfg_in_data);
+        end else if (packet_state == 1) begin
+          packet_cycle = core_cycle;
+          packet_state = 2;
+          packet_taken(packet_header);
+        end
+      end
+      if (cfg_out_valid === 1'b1 && packet_state != 0) begin
+        if (packet_state == 2)
+          packet_answered();
+        if (packet_state == 1) begin
+          truncated_count++;
+        end else if (packet_op >= 1 && packet_op <= 7) begin
+          response_count[packet_op]++;
+          if (core_cycle - packet_cycle > response_max[packet_op])
+            response_max[packet_op] = int'(core_cycle - packet_cycle);
+          if (core_cycle - packet_cycle > RESPONSE_CYCLES[packet_op])
+            fail($sformatf("op %0d response header %0d cycles after the last word, bound %0d", packet_op,
+                           core_cycle - packet_cycle, RESPONSE_CYCLES[packet_op]));
+        end
+        packet_state = 0;
+      end
+    end
+  end
+
+  // A reload is timed from the first core edge at which the core and the lane
+  // are both out of reset, which is a few cycles ahead of the rise of
+  // status_reload (the reset synchronizers and the buffer's reset handshake),
+  // to the lane edge that carries trim 49 to the AFE. Nothing but the reload
+  // sends to a lane while it reloads, and the gains go last in index order.
+  always @(negedge core_rst_n) begin
+    for (int n = 0; n < LANES; n++) begin
+      reload_core_seen[n] = 1'b1;
+      reload_reset_seen[n] = 1'b1;
+      reload_open[n] = 1'b0;
+    end
+  end
+
+  for (genvar n = 0; n < LANES; n++) begin : g_reload
+    always @(negedge lane_rst_n[n]) begin
+      reload_reset_seen[n] = 1'b1;
+      reload_open[n] = 1'b0;
+    end
+
+    always @(posedge core_clk) begin
+      if (reload_reset_seen[n] && core_rst_n === 1'b1 && lane_rst_n[n] === 1'b1) begin
+        reload_reset_seen[n] = 1'b0;
+        reload_open[n] = 1'b1;
+        reload_after_core[n] = reload_core_seen[n];
+        reload_core_seen[n] = 1'b0;
+        reload_start[n] = core_cycle;
+        reload_accesses[n] = 0;
+        reload_slots[n] = 0;
+      end
+    end
+
+    always @(posedge lane_clk[n]) begin
+      if (reload_open[n] && trim_valid[n] === 1'b1 && trim_index[n] == 6'd49) begin
+        automatic int length = int'(core_cycle - reload_start[n]);
+        automatic int base = length - RELOAD_SLOT_CYCLES * reload_slots[n] -
+                             (reload_after_core[n] ? INIT_CYCLES_MAX : 0);
+        reload_open[n] = 1'b0;
+        if (reload_after_core[n]) begin
+          reload_core_count[n]++;
+          if (length > reload_core_max[n])
+            reload_core_max[n] = length;
+        end else begin
+          reload_count[n]++;
+          if (length > reload_max[n]) begin
+            reload_max[n] = length;
+            reload_longest_slots[n] = reload_slots[n];
+          end
+        end
+        if (base > reload_base_max[n])
+          reload_base_max[n] = base;
+        if (reload_accesses[n] > reload_accesses_max[n]) begin
+          reload_accesses_max[n] = reload_accesses[n];
+          reload_slots_max[n] = reload_slots[n];
+        end
+        if (base > RELOAD_CYCLES)
+          fail($sformatf("lane %0d reload of %0d cycles with %0d accesses, bound %0d", n, length,
+                         reload_accesses[n], length - base + RELOAD_CYCLES));
+      end
+    end
+  end
+
+  function automatic void print_timing();
+    for (int op = 1; op < 8; op++)
+      $display("NOTE response cycles op %0d: %0d packets, max %0d", op, response_count[op], response_max[op]);
+    $display("NOTE response cycles truncated: %0d packets", truncated_count);
+    for (int n = 0; n < LANES; n++)
+      $display("NOTE reload cycles lane %0d: %0d after lane reset, max %0d with %0d slots; %0d after core reset, max %0d; most accesses %0d in %0d slots; max less slots and initialization %0d",
+               n, reload_count[n], reload_max[n], reload_longest_slots[n], reload_core_count[n], reload_core_max[n],
+               reload_accesses_max[n], reload_slots_max[n], reload_base_max[n]);
+  endfunction
 
   // Trims and phase error per lane
   int trim_count[LANES];
@@ -3283,7 +3482,9 @@ module rxdsp_tb;
       test_done = 1'b0;
       running_test = test_names[t];
       test_serial++;
+      clear_timing();
       wait (test_done);
+      print_timing();
     end
     finish_test();
   end

@@ -229,7 +229,9 @@ serves each lane in one core cycle of every four, so a reload sends at most
 one word every four core cycles, and a configuration access to the lane takes
 some of those cycles. Skew n is therefore sent no earlier than
 4 * (50 + n) core cycles after ``status_reload`` rises, and a whole reload of
-155 words takes at least 620 core cycles.
+155 words takes 620 to 660 core cycles, and 4 more for each slot that
+configuration accesses to the lane take meanwhile: one for a coefficient
+write or read, 156 for a save or restore, none for ops 1, 2 and 7.
 
 The cycle in which ``status_reload`` rises after a lane reset, and with it
 the start of the reload and the cycle of every trim that the reload sends,
@@ -430,7 +432,8 @@ word is answered as truncated (status 2).
 
 ``cfg_in_ready`` is low while the core is in reset and during the RAM
 initialization after it (256 cycles), and while an operation is in
-progress. Save and restore take up to 1,000 cycles.
+progress. Ops 1 and 2 are answered within 3 cycles of their last word,
+ops 3, 4 and 7 within 12, and save and restore within 1,000.
 
 Registers
 =========

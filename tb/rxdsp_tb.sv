@@ -2974,6 +2974,58 @@ module rxdsp_tb;
     trims_hold(lane, "after the restore of a save at the start of its reload");
   endtask
 
+  // Case F: writes to two gains whose trims the reload has already sent. Each may be sent
+  // again alone or in one more whole reload, so we wait until the trims have stopped for
+  // longer than a reload takes to reach its gains, and then judge the last trim of each.
+  localparam int TRIMS_QUIET = 4 * 160;
+
+  task automatic reload_sent_case(int lane);
+    int mark;
+    int indices[2];
+    int values[2];
+    int count;
+    int quiet;
+    int waited;
+    string what;
+    what = $sformatf("lane %0d reloading", lane);
+    indices[0] = $urandom_range(9);
+    indices[1] = indices[0] + 1 + $urandom_range(9);
+    mark = trim_count[lane];
+    lane_reset_pulse(lane, 17 * period_ps);
+    wait_trims(lane, mark + indices[1] + 1, 3000);
+    watch_start(lane);
+    for (int k = 0; k < 2; k++) begin
+      values[k] = held_model[lane][50 + indices[k]] + 1 + $urandom_range(20);
+      watch_value[indices[k]] = values[k];
+      held_write(lane, 50 + indices[k], values[k], -1, what);
+    end
+    if (trim_count[lane] >= mark + 50)
+      fail($sformatf("lane %0d: the reload ended before the writes to gains it had sent", lane));
+    wait_trims(lane, mark + 50, 3000);
+
+    count = trim_count[lane];
+    quiet = 0;
+    waited = 0;
+    while (quiet < TRIMS_QUIET && waited < 4000) begin
+      cycles(1);
+      waited++;
+      quiet++;
+      if (trim_count[lane] != count) begin
+        count = trim_count[lane];
+        quiet = 0;
+      end
+    end
+    if (quiet < TRIMS_QUIET)
+      fail($sformatf("lane %0d: trims still arrive %0d cycles after its reload", lane, waited));
+
+    for (int k = 0; k < 2; k++)
+      if (afe_trim(lane, indices[k]) != values[k])
+        fail($sformatf("lane %0d: last trim %0d is %0d, but %0d was written during the reload after that trim was sent",
+                       lane, indices[k], afe_trim(lane, indices[k]), values[k]));
+    watch_end($sformatf("gains written during the reload of lane %0d after their trims", lane));
+    trims_hold(lane, "after writes to gains that its reload had sent");
+  endtask
+
   task automatic test_lane_held();
     int first;
     skew_ps = '{0, 2700, 9100, 5300};
@@ -2992,6 +3044,8 @@ module rxdsp_tb;
     reload_save_case((first + 1) % LANES);
     held_write_case((first + 2) % LANES);
     reload_write_case(first);
+    for (int n = 0; n < LANES; n++)
+      reload_sent_case((first + n) % LANES);
   endtask
 
   // Saves that meet a lane reset. A save copies every accumulator as it holds it, and

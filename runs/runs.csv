@@ -63,3 +63,4 @@ insertion-2,rxdsp,flat,0.0188,0.0000,0.0105,,,
 release-1-2,rxdsp_lane,signoff,0.0448,0.0000,0.0114,0,0,6487
 release-1-2,rxdsp,signoff,0.0497,0.0000,0.0099,0,0,46131
 release-1-2,rxdsp,flat,0.0417,0.0000,0.0046,,,
+repairs-1,rxdsp,flat,0.0316,0.0000,0.0130,,,

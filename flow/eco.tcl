@@ -88,6 +88,15 @@ dict for {name pins} [net_shapes] {
   }
   incr touched
 }
+# Nets that detailed routing left with violations are routed again.
+foreach name [drc_nets $::env(BUILD_DIR)/5_2_route.drc.rpt] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "the router's report names $name, which is no net of the block" }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr touched
+}
 puts "ECO touched $touched nets"
 global_route -end_incremental -congestion_report_file $report.congestion.rpt
 # A repair that tried buffers and took them back can leave a net's wire cut although its
@@ -95,6 +104,38 @@ global_route -end_incremental -congestion_report_file $report.congestion.rpt
 if {$touched || $repaired} {
   detailed_route -output_drc $report.drc.rpt -verbose 1
   puts "router violations: [drc_count $report.drc.rpt]"
+}
+# Nets still in violation are routed again first, with the nets whose pins lie within 2 um of
+# a violation, so that those give way at a crowded pin edge.
+set round 0
+while {[drc_count $report.drc.rpt] && $round < 3} {
+  incr round
+  set names [drc_nets $report.drc.rpt]
+  set reach [expr {2 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  set nearby {}
+  foreach box [drc_boxes $report.drc.rpt] {
+    lassign $box xlo ylo xhi yhi
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} { continue }
+      foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found && $x > $xlo - $reach && $x < $xhi + $reach && $y > $ylo - $reach && $y < $yhi + $reach} {
+          lappend nearby [$net getName]
+          break
+        }
+      }
+    }
+  }
+  foreach name [lsort -unique [concat $names $nearby]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "the router's report names $name, which is no net of the block" }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "routing [llength $names] nets in violation again, with [llength [lsort -unique $nearby]] nets near them"
+  detailed_route -output_drc $report.drc.rpt -verbose 1 -or_seed $round -first_nets $names
+  puts "router violations after round $round: [drc_count $report.drc.rpt]"
 }
 
 write_db $::env(BUILD_DIR)/5_3_eco.odb

@@ -31,3 +31,4 @@ read_spef $final.spef
 report_stage $final
 detailed_route -check_only -output_drc $final.drc.rpt
 puts "router violations: [drc_count $final.drc.rpt]"
+if {[drc_count $final.drc.rpt]} { error "the routed level has router violations, see $final.drc.rpt" }

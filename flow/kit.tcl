@@ -112,6 +112,31 @@ proc drc_count {report} {
   return $count
 }
 
+# nets that a report of detailed_route -output_drc names
+proc drc_nets {report} {
+  if {![file exists $report]} { return {} }
+  set file [open $report]
+  set nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
+    lappend nets [string map {\\ {}} $name]
+  }
+  close $file
+  return [lsort -unique $nets]
+}
+
+# violation boxes of such a report, in database units: {xlo ylo xhi yhi} each
+proc drc_boxes {report} {
+  if {![file exists $report]} { return {} }
+  set file [open $report]
+  set boxes {}
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach {match xlo ylo xhi yhi} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $file]] {
+    lappend boxes [lmap v [list $xlo $ylo $xhi $yhi] { expr {round($v * $dbu)} }]
+  }
+  close $file
+  return $boxes
+}
+
 # Repair targets of a level's own for outputs, in ps after the clock edge at the pin
 # ({ports arrival ...} in pin_arrivals), set where repair should aim before the constraint's
 # budget; sign-off and the views keep to the SDC. make lane-budgets fails one that is later

@@ -121,6 +121,59 @@ Two layouts were made before the release:
   its first 17 checks had passed (equivalence among them), to leave the
   machine to release-1-3.
 
+Lane power
+----------
+
+The first release-1-3 attempt, a fresh clone of ``d57d7dd``, failed the
+lane's goals check on power, with everything else of the lane passing::
+
+    FAIL  goals        5 of 6 items passed, 0 s
+            fail power_mw: 22.976 (at most 22.9)
+
+Three attempts followed, each laid out at eight threads and judged by the
+lane's sign-off power check (the workload at TT):
+
+=============================================  ===========  ==================
+Layout of the lane                             Power        Setup (sign-off)
+=============================================  ===========  ==================
+RTL of 1.2 (release-1-2)                       22.877 mW    +44.8 ps
+RTL of 1.2 with the ``pe`` budget (trial-1,    22.873 mW    not run
+four threads)
+mended RTL, setup margin 15 ps (attempt 1)     22.976 mW    +45.2 ps
+mended RTL, the router's power recovery on     no change    -
+global routes after setup repair
+mended RTL, setup margin 5 ps                  22.995 mW    +21.1 ps
+=============================================  ===========  ==================
+
+The power recovery ran its passes and took every move back (``RSZ-9930``,
+it saved no area or cost slack), so the layout did not change. A 5 ps
+margin gave back 24 ps of setup and no power. By the sign-off's instance
+report, attempt 1 against trial-1 holds +0.288 mW in logic cells and
++0.079 mW in the datapath's flops, against -0.149 mW in the tree buffers
+and -0.115 mW in repair buffers, while the coefficient buffer's flops read
+0.238 mW in both, so the coefficient traffic of the workload did not move.
+The cause of the 0.1 mW was not traced further. The goal stands open in
+``signoff/pending`` with the figure of attempt 1, whose layout the release
+keeps (setup margin 15 ps).
+
+Router short at the top
+-----------------------
+
+The same attempt's top failed the routing check on one short, which the
+flow's router had reported and left::
+
+    fail rules/Short/M4: 1 in .../routing/violations.txt: inst:u_align.g_ram[3].u_ram.u_ram and sram_clock5759 at 474.726 144.876 um
+
+The clock net of that SRAM's ``rclk`` dropped a via from M5 onto the pin
+(48 by 24 nm on the west edge), whose M4 enclosure reaches 36 nm into the
+macro's obstruction. The 4 um channel west of the SRAM holds two M5 supply
+stripes and the other pins' drops. On a copy of that build, routing the
+net again on its own, with three other seeds of the router or with the net
+first, kept the short; routing it first with the 21 nets whose pins lie
+within 2 um cleared it in one round. The ECO now does that for every net in
+violation, and the finish stage fails a level that still has a router
+violation.
+
 Weaknesses
 ----------
 

@@ -700,8 +700,5 @@ of the top come from release 1.1.2 and from the layout trial of run
        extraction with the block's mean reads a few ps less, as the lane's
        12 ps margin already allows for.
      - minor
-     - Open, in ``signoff/pending``. A hold margin of 12 ps at the top, tried
-       on the layout of release 1.2 from its clock tree on, read +12.1 ps at
-       FF in both modes and kept flat setup at +28.3 ps (SS). It is not in a
-       signed-off release yet.
-     - ``release-1-2`` (Next)
+     - Fixed: the top repairs hold to 12 ps, as the lane does.
+     - ``release-1-3`` (flat hold at FF HOLDFF ps in both modes)

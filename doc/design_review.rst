@@ -701,4 +701,4 @@ of the top come from release 1.1.2 and from the layout trial of run
        12 ps margin already allows for.
      - minor
      - Fixed: the top repairs hold to 12 ps, as the lane does.
-     - ``release-1-3`` (flat hold at FF HOLDFF ps in both modes)
+     - ``release-1-3`` (flat hold at FF +13.0 ps in both modes)

@@ -65,5 +65,5 @@ release-1-2,rxdsp,signoff,0.0497,0.0000,0.0099,0,0,46131
 release-1-2,rxdsp,flat,0.0417,0.0000,0.0046,,,
 repairs-1,rxdsp,flat,0.0316,0.0000,0.0130,,,
 release-1-3,rxdsp_lane,signoff,0.0452,0.0000,0.0128,0,0,6467
-release-1-3,rxdsp,signoff,0.0489,0.0000,0.0162,0,0,3144
+release-1-3,rxdsp,signoff,0.0489,0.0000,0.0162,0,0,46134
 release-1-3,rxdsp,flat,0.0316,0.0000,0.0130,,,

@@ -117,19 +117,19 @@ min = 0.005
 # offset that never takes an update fails the datapath run.
 [[fault]]
 patch = "tests/cases/faults/offset49_stuck1_lane0.patch"
-fails = "bench:run/test=histogram"
+fails = "bench:run/test=histogram,reset_records"
 
 [[fault]]
 patch = "tests/cases/faults/offset49_stuck1_lane1.patch"
-fails = "bench:run/test=histogram"
+fails = "bench:run/test=histogram,reset_records"
 
 [[fault]]
 patch = "tests/cases/faults/offset49_stuck1_lane2.patch"
-fails = "bench:run/test=histogram"
+fails = "bench:run/test=histogram,reset_records"
 
 [[fault]]
 patch = "tests/cases/faults/offset49_stuck1_lane3.patch"
-fails = "bench:run/test=histogram"
+fails = "bench:run/test=histogram,reset_records"
 
 [[fault]]
 patch = "tests/cases/faults/offset49_stuck0_lane0.patch"
@@ -149,23 +149,23 @@ fails = "bench:run/test=datapath"
 
 [[fault]]
 patch = "tests/cases/faults/skew21_stuck1_lane0.patch"
-fails = "bench:run/test=histogram"
+fails = "bench:run/test=histogram,reset_records"
 
 [[fault]]
 patch = "tests/cases/faults/skews_stuck1_lane0.patch"
-fails = "bench:run/test=histogram"
+fails = "bench:run/test=histogram,reset_records"
 
 [[fault]]
 patch = "tests/cases/faults/skews_stuck1_lane1.patch"
-fails = "bench:run/test=histogram"
+fails = "bench:run/test=histogram,reset_records"
 
 [[fault]]
 patch = "tests/cases/faults/skews_stuck1_lane2.patch"
-fails = "bench:run/test=histogram"
+fails = "bench:run/test=histogram,reset_records"
 
 [[fault]]
 patch = "tests/cases/faults/skews_stuck1_lane3.patch"
-fails = "bench:run/test=histogram"
+fails = "bench:run/test=histogram,reset_records"
 
 # The top's own eight chains end in a lockup latch on the last flop's clock, which holds
 # scan_out[64..71] into the low phase of scan_clk. The block's flat mean arrival, which

@@ -105,8 +105,9 @@ if {$touched || $repaired} {
   detailed_route -output_drc $report.drc.rpt -verbose 1
   puts "router violations: [drc_count $report.drc.rpt]"
 }
-# Nets still in violation are routed again first, with the nets whose pins lie within 2 um of
-# a violation, so that those give way at a crowded pin edge.
+# Nets still in violation lose their wires, with the nets whose pins lie within 2 um of a
+# violation, and are routed again with another seed, so that those give way at a crowded
+# pin edge.
 set round 0
 while {[drc_count $report.drc.rpt] && $round < 3} {
   incr round
@@ -134,7 +135,7 @@ while {[drc_count $report.drc.rpt] && $round < 3} {
     }
   }
   puts "routing [llength $names] nets in violation again, with [llength [lsort -unique $nearby]] nets near them"
-  detailed_route -output_drc $report.drc.rpt -verbose 1 -or_seed $round -first_nets $names
+  detailed_route -output_drc $report.drc.rpt -verbose 1 -or_seed $round
   puts "router violations after round $round: [drc_count $report.drc.rpt]"
 }
 

@@ -88,8 +88,13 @@ if {[llength $root_pins] && [info exists partition_root_mux] && $partition_root_
   puts "partition pins fed from [$feed_mux getName]"
 }
 
+# A level may let each leaf drive more register clock pins than the tree builder's own fill.
+set cluster_args {}
+if {[info exists clock_cluster_size]} {
+  lappend cluster_args -sink_clustering_size $clock_cluster_size
+}
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
-  -max_skew $clock_max_skew -no_gate_clones -apply_ndr half
+  -max_skew $clock_max_skew -no_gate_clones -apply_ndr half {*}$cluster_args
 
 # SRAM clock pins on the nearest leaf of their own clock
 # A leaf is a tree buffer that drives register clock pins; its clock is the cell at the

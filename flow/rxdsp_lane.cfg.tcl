@@ -55,6 +55,10 @@ set scan_enable_buffer BUFx6f_ASAP7_75t_R
 # sign-off also holds port registers near the mean arrival.
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 40
+# Leaves drive up to 48 register clock pins, where the tree builder fills them to about 30
+# by itself: the ungated leaves fall from 145 to 101, the tree buffers' internal power from
+# 1.14 to 0.82 mW and the lane's from 22.976 to 22.596 mW (repairs-2).
+set clock_cluster_size 48
 set clock_balance_step 25
 # The output registers of pe and the trims hang a level above the leaves that the gated
 # flops share, which keeps their clock near its release 1.0 arrival and inside sign-off's

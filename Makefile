@@ -19,6 +19,10 @@
 # its core count, so its runs take more.
 THREADS ?= 8
 SIGNOFF_CORES ?= 14
+# The top's fault entries build one bench each, as many at once as the run has cores, and
+# each build holds up to 3.5 GB: in release-1-3 the thirteen at once left the machine's
+# 47 GB paging and none finished within its hour. Eight at once fit (repairs-2).
+SIGNOFF_TOP_CORES ?= 8
 
 # the kit, and a Python 3 with KLayout's module for the GDS merge
 FLOW_HOME ?= /opt/orfs/flow
@@ -209,10 +213,10 @@ views: rxdsp_lane.views
 signoff: gds layout_picture
 	@status=0; \
 	signoff run signoff/rxdsp_lane.toml $(if $(RECORD),--record) -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/rxdsp.toml $(if $(RECORD),--record) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/rxdsp.toml $(if $(RECORD),--record) -j $(SIGNOFF_TOP_CORES) || status=1; \
 	$(MAKE) -k signoff-scripts || status=1; \
 	signoff run signoff/rxdsp_lane.toml --release --out $(BUILD)/signoff/rxdsp_lane.release -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/rxdsp.toml --release --out $(BUILD)/signoff/rxdsp.release -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/rxdsp.toml --release --out $(BUILD)/signoff/rxdsp.release -j $(SIGNOFF_TOP_CORES) || status=1; \
 	exit $$status
 
 # the project's own checks of what the sign-off command does not measure, and their bad inputs

@@ -536,9 +536,12 @@ of the top come from release 1.1.2 and from the layout trial of run
      - No fix for the new buffers. The release record gives lane power by
        group (clock tree and the rest) against 1.1.2. If the lane misses
        22.9 mW, the lane tree is built again with its 1.1 leaf size and
-       without skew on purpose.
+       without skew on purpose. The lane missed it in release-1-3
+       (22.976 mW); its ungated leaves now take 48 pins, and the skew on
+       purpose stays.
      - ``release-1-2``: sign-off's power at both levels on the workload,
-       against the goals (lane 22.9 mW, block 170 mW)
+       against the goals (lane 22.9 mW, block 170 mW); ``repairs-2`` and
+       ``release-1-4``: the lane with leaves of 48 pins
    * - T4
      - Scan enable trees below the limit. The plan said the trees were
        built to 0.272 ns at SS, but the step only groups by count (at most 24,

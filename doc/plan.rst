@@ -847,6 +847,13 @@ where the 1.0.1 leaves drove about 40) gave the 1.1 tree half again as many
 leaf buffers and one more level above them (path depth 7 to 9, against 7),
 and every ungated register passes that level too (run ``insertion-1``).
 
+The leaves of the ungated tree are filled to 48 register clock pins
+(``clock_cluster_size``), where the tree builder fills them to about 30 by
+itself. That took the ungated leaves from 145 to 101, the tree buffers'
+internal power from 1.14 to 0.82 mW and the lane's workload power from 22.976
+to 22.596 mW, and it brings the capture flops' clock about 10 ps later
+(run ``repairs-2``).
+
 That level matters at the lane's output registers. The ``pe`` and trim
 registers (``pe``, ``trim_index``, ``trim_value`` and ``trim_valid``, 23
 flops on the free clock) launch outputs that are timed from the clock at the

@@ -67,3 +67,6 @@ repairs-1,rxdsp,flat,0.0316,0.0000,0.0130,,,
 release-1-3,rxdsp_lane,signoff,0.0452,0.0000,0.0128,0,0,6467
 release-1-3,rxdsp,signoff,0.0489,0.0000,0.0162,0,0,46134
 release-1-3,rxdsp,flat,0.0316,0.0000,0.0130,,,
+release-1-4,rxdsp_lane,signoff,0.0322,0.0000,0.0123,0,0,6502
+release-1-4,rxdsp,signoff,0.0391,0.0000,0.0140,0,0,46237
+release-1-4,rxdsp,flat,0.0286,0.0000,0.0130,,,

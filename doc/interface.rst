@@ -596,17 +596,22 @@ Marker search and a write to a marker         The search restarts with the new v
 register                                      words later, or about 22 words later after a
                                               write to ``MARKER_PERIOD``.
 Coefficient reload and a coefficient write    The write completes as for a running lane and
-to a lane that is reloading or held in reset  goes into the accumulator, so the reload that
-                                              runs or follows the reset carries its value.
-                                              It may be sent once more afterwards, with the
-                                              accumulator's value then, alone or in one
-                                              more whole reload of the lane, so the last
-                                              trim of each gain carries its accumulator.
+to a lane that is reloading or held in reset  goes into the accumulator. The reload that
+                                              follows the reset, or a running reload that
+                                              has not yet sent that index, carries its
+                                              value. Otherwise the value is sent after that
+                                              reload ends, alone or in one more whole
+                                              reload of the lane. It may be sent once more
+                                              afterwards with the accumulator's value then,
+                                              so the last trim of each gain carries its
+                                              accumulator.
 Coefficient reload and a restore of a lane    The restore completes in its usual time, and
-that is reloading or held in reset            the reload's words wait while it runs. As for
-                                              a write, the reload that runs or follows the
-                                              reset carries the restored values, and they
-                                              may be sent once more afterwards.
+that is reloading or held in reset            the reload's words wait while it runs. The
+                                              reload that follows the reset carries the
+                                              restored values. A running reload carries
+                                              them from its next word on, and the words
+                                              that it had already sent follow in one more
+                                              whole reload of the lane.
 Coefficient reload and a save of a lane that  The save completes in its usual time and
 is reloading or held in reset                 copies the accumulators as they are, and the
                                               reload's words wait while it runs.

@@ -601,9 +601,10 @@ to a lane that is reloading or held in reset  goes into the accumulator. The rel
                                               has not yet sent that index, carries its
                                               value. Otherwise the value is sent after that
                                               reload ends, alone or in one more whole
-                                              reload of the lane. It may be sent once more
-                                              afterwards with the accumulator's value then,
-                                              so the last trim of each gain carries its
+                                              reload of the lane. It may then be sent again
+                                              with the accumulator's value, alone, in one
+                                              more whole reload of the lane, or both, so
+                                              the last trim of each gain carries its
                                               accumulator.
 Coefficient reload and a restore of a lane    The restore completes in its usual time, and
 that is reloading or held in reset            the reload's words wait while it runs. The
@@ -611,7 +612,10 @@ that is reloading or held in reset            the reload's words wait while it r
                                               restored values. A running reload carries
                                               them from its next word on, and the words
                                               that it had already sent follow in one more
-                                              whole reload of the lane.
+                                              whole reload of the lane. As for a write,
+                                              they may then be sent again with the
+                                              accumulators' values, one word alone, in one
+                                              more whole reload, or both.
 Coefficient reload and a save of a lane that  The save completes in its usual time and
 is reloading or held in reset                 copies the accumulators as they are, and the
                                               reload's words wait while it runs.
